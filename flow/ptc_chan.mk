@@ -61,7 +61,8 @@ $(eval $(call chan_stage,2_2_scan_replace,$(CHAN_BUILD)/2_1_floorplan.odb))
 $(eval $(call chan_stage,2_3_pdn,$(CHAN_BUILD)/2_2_scan_replace.odb))
 $(eval $(call chan_stage,3_1_global_place,$(CHAN_BUILD)/2_3_pdn.odb))
 $(eval $(call chan_stage,3_1b_scan_stitch,$(CHAN_BUILD)/3_1_global_place.odb,flow/common/scan_stitch.tcl))
-$(eval $(call chan_stage,3_2_resize,$(CHAN_PLACED)))
+$(eval $(call chan_stage,3_1c_spares,$(CHAN_BUILD)/3_1b_scan_stitch.odb,flow/common/spares.tcl))
+$(eval $(call chan_stage,3_2_resize,$(CHAN_BUILD)/3_1c_spares.odb))
 $(eval $(call chan_stage,3_3_detail_place,$(CHAN_BUILD)/3_2_resize.odb))
 
 # REPORTS

@@ -2,7 +2,7 @@
 # own openroad session, in a build folder of its own.
 
 CHAN_ROUTE_BUILD ?= build/ptc_chan_route
-CHAN_ROUTE_CPUS ?= 8-13
+CHAN_ROUTE_CPUS ?= 2-7
 CHAN_ROUTE_COMMON = flow/common/stage.tcl $(CHAN_FLOW)/route_common.tcl $(CHAN_FLOW)/func.sdc
 CHAN_ROUTE_OPENROAD = CHAN_BUILD=$(CHAN_BUILD) CHAN_ROUTE_BUILD=$(CHAN_ROUTE_BUILD) CHAN_THREADS=$(CHAN_THREADS) \
   taskset -c $(CHAN_ROUTE_CPUS) openroad -no_init -threads $(CHAN_THREADS)
@@ -16,11 +16,13 @@ $(CHAN_ROUTE_BUILD)/$(1).odb: $(CHAN_ROUTE_BUILD)/stamps/$(1).sha
 	$(CHAN_ROUTE_OPENROAD) -exit -log $(CHAN_ROUTE_BUILD)/logs/$(1).log $(CHAN_FLOW)/$(1).tcl
 endef
 
-.PHONY: chan-cts chan-groute chan-droute
+.PHONY: chan-cts chan-groute chan-droute chan-eco
 chan-cts: $(CHAN_ROUTE_BUILD)/4_1_cts.odb
 chan-groute: $(CHAN_ROUTE_BUILD)/5_1_global_route.odb
 chan-droute: $(CHAN_ROUTE_BUILD)/5_2_detail_route.odb
+chan-eco: $(CHAN_ROUTE_BUILD)/5_3_eco.odb
 
 $(eval $(call chan_route_stage,4_1_cts,$(CHAN_BUILD)/3_3_detail_place.odb))
 $(eval $(call chan_route_stage,5_1_global_route,$(CHAN_ROUTE_BUILD)/4_1_cts.odb))
 $(eval $(call chan_route_stage,5_2_detail_route,$(CHAN_ROUTE_BUILD)/5_1_global_route.odb))
+$(eval $(call chan_route_stage,5_3_eco,$(CHAN_ROUTE_BUILD)/5_2_detail_route.odb))

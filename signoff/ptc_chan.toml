@@ -49,6 +49,12 @@ output_ns = [0.0, 12.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) hold a scan chain's data for half a cycle where it passes from one clock tree branch or clock to the next"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -14,6 +14,12 @@ sdc = ["flow/ptc_top/func.sdc"]
 name = "shift"
 sdc = ["flow/ptc_top/shift.sdc"]
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) hold a scan chain's data for half a cycle where it passes from one clock tree branch or clock to the next"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

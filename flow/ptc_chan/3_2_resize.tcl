@@ -1,13 +1,8 @@
 source flow/common/stage.tcl
 set build $::env(CHAN_BUILD)
 
-# The chains are stitched after global placement once that stage exists.
-set input $build/3_1b_scan_stitch.odb
-if {![file exists flow/ptc_chan/3_1b_scan_stitch.tcl]} {
-  puts "note: no flow/ptc_chan/3_1b_scan_stitch.tcl, so the chains are not stitched"
-  set input $build/3_1_global_place.odb
-}
-load_stage $input flow/ptc_chan/func.sdc {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+# After global placement, the chains and the spare groups.
+load_stage $build/3_1c_spares.odb flow/ptc_chan/func.sdc {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set_layers
 free_test_controls
 

@@ -5,6 +5,7 @@ load_corners $::env(CHAN_BUILD)/3_3_detail_place.odb flow/ptc_chan/func.sdc
 set_layers
 set block [ord::get_db_block]
 set start [clock seconds]
+buffer_scan_outputs
 
 # SRAM CLOCK PINS
 # Off the clock net during the build, so that the tree builder puts the SRAMs
@@ -74,7 +75,7 @@ report_slack "after the tree, before repair"
 # TIMING REPAIR
 # Setup on the functional paths; hold with the test controls free, so that
 # the shift paths get their hold buffers too.
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 report_slack "after setup repair"
 free_test_controls
 sram_hold_repair

@@ -35,7 +35,7 @@ report_slack "global route, before repair"
 # u_lo_cos A_WEN at its 0.60 ns limit.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 free_test_controls
 sram_hold_repair
 set_case_analysis 0 [get_ports {scan_en test_mode}]

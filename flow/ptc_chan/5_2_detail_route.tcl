@@ -53,8 +53,13 @@ set violations [check_antennas -report_file $reports/5_2_antennas.rpt]
 puts "antenna violations after $round rounds: $violations"
 if {$violations > 0} { puts "ERROR: $violations antenna violations left after $round rounds" }
 
+# The database is written before extraction, which drops the router's
+# patches (Metal2 to Metal4 minimum-area fixes).
+write_stage $out/5_2_detail_route.odb
+
 # FIGURES
 # Parasitics from the kit's extraction rules, at both corners.
+set_kit_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
 write_spef $out/5_2_detail_route.spef
@@ -66,5 +71,3 @@ report_worst_slack -min -digits 3
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_checks -path_delay max -group_path_count 10 -format end > $reports/5_2_setup_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $reports/5_2_hold_ends.rpt
-
-write_stage $out/5_2_detail_route.odb

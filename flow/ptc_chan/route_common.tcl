@@ -15,9 +15,73 @@ proc load_corners {db_file sdc_file} {
   }
   read_db $db_file
   read_sdc $sdc_file
-  source $::platform_dir/setRC.tcl
+  set_corner_rc
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
+
+# CORNER PARASITICS
+# Sign-off extracts with the kit's nominal rules and times the slow corner
+# with 1.12 times their capacitance and the fast corner with 0.88 times. The
+# platform's layer values are scaled alike, so that estimates and repair see
+# the corners that sign-off times.
+proc set_corner_rc {} {
+  set rc_file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $rc_file] "\n"]
+  close $rc_file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+        set_wire_rc -corner $corner $kind -resistance $r -capacitance [expr {$c * $scale}]
+      }
+    }
+    dict for {via ohms} $::kit_via_ohms {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+# The kit's resistance of one cut, in ohm, which sign-off's extraction uses.
+set ::kit_via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc set_kit_via_resistance {} {
+  dict for {via ohms} $::kit_via_ohms { [[ord::get_db_tech] findLayer $via] setResistance $ohms }
+}
+
+# SCAN-OUT BUFFERS
+# A lockup latch drives each scan_out port; a buffer beside the port keeps
+# the latch off the port's load. sg13g2_buf_2 is placed at the port and
+# legalised later.
+proc buffer_scan_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set inner [odb::dbNet_create $block port_net_$name]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  puts "scan-out buffers: $count"
+}
+
+# SETUP MARGIN
+# The first sign-off run of the routed partition (sign-off's 1.12 times
+# capacitance) read -0.259 ns where the flow's nominal extraction read
+# +0.157 ns, so repair leaves 0.3 ns. Hold repair keeps it too.
+set ::setup_margin 0.3
 
 proc sram_insts {} {
   set insts {}
@@ -74,6 +138,6 @@ proc sram_hold_repair {} {
   set sram_clock_pins {}
   foreach inst [sram_insts] { lappend sram_clock_pins [get_pins [$inst getName]/A_CLK] }
   set_clock_uncertainty -hold 0.20 $sram_clock_pins
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin 0.05 -setup_margin $::setup_margin
   unset_clock_uncertainty -hold $sram_clock_pins
 }
