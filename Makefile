@@ -34,4 +34,7 @@ function-top:
 
 include flow/ptc_chan.mk
 include flow/ptc_chan_route.mk
+include flow/ptc_chan_final.mk
 include flow/ptc_top.mk
+include flow/flat.mk
+include flow/checks.mk

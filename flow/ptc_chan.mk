@@ -38,7 +38,7 @@ $(CHAN_BUILD)/$(1).odb: $(CHAN_BUILD)/stamps/$(1).sha
 	$$(call chan_openroad,$(1))
 endef
 
-.PHONY: chan-force chan-synth chan-floorplan chan-place chan-report chan-views chan-ci chan-early
+.PHONY: chan-force chan-synth chan-floorplan chan-place chan-report chan-ci chan-early
 .DELETE_ON_ERROR:
 chan-force:
 
@@ -78,18 +78,7 @@ $(CHAN_BUILD)/reports/3_4_report.done: $(CHAN_BUILD)/stamps/3_4_report.sha
 	touch $@
 
 # VIEWS FOR THE TOP
-# One openroad session a corner: with several corners loaded, every view gets
-# the slow corner's clock-to-output.
-CHAN_VIEWS = $(CHAN_BUILD)/views
-$(CHAN_BUILD)/stamps/4_views.sha: $(CHAN_BUILD)/3_3_detail_place.odb $(CHAN_FLOW)/4_views.tcl $(CHAN_COMMON) chan-force
-	$(chan_stamp)
-$(CHAN_VIEWS)/ptc_chan_slow.lib: $(CHAN_BUILD)/stamps/4_views.sha
-	mkdir -p $(CHAN_BUILD)/logs
-	for corner in slow typ fast; do \
-	  CHAN_CORNER=$$corner $(CHAN_OPENROAD) -exit -log $(CHAN_BUILD)/logs/4_views_$$corner.log $(CHAN_FLOW)/4_views.tcl \
-	    || exit 1; \
-	done
-chan-views: $(CHAN_VIEWS)/ptc_chan_slow.lib
+# From the final database: flow/ptc_chan_final.mk.
 
 # CI
 # Synthesis to global placement (and the chains), then the constraints, macros,

@@ -82,8 +82,66 @@ proc spare_free_point {x y boxes core} {
   error "spare point $x $y: still inside a keep-out after 8 moves"
 }
 
-# Puts enough groups for FRACTION of the logic area on an NX x NY grid or finer.
-proc place_spare_groups {fraction max_pitch halo} {
+# One group at (X, Y) um: three tie cells, then the gates and flops in a line.
+proc add_spare_group {k x y} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set tielo [$db findMaster sg13g2_tielo]
+  set ties {}
+  foreach t {0 1 2} {
+    set inst [odb::dbInst_create $block $tielo spare_${k}_tie_$t]
+    set net [odb::dbNet_create $block spare_${k}_tie_$t]
+    [$inst findITerm L_LO] connect $net
+    lappend ties $net
+  }
+  set loads 0
+  set offset 0.0
+  foreach {name master_name} $::spare_group {
+    set master [$db findMaster $master_name]
+    set inst [odb::dbInst_create $block $master spare_${k}_$name]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      # The clock pin is of type CLOCK, the others SIGNAL; both are tied.
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      $iterm connect [lindex $ties [expr {$loads / 8}]]
+      incr loads
+    }
+    $inst setLocation [ord::microns_to_dbu [expr {$x + $offset}]] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [ord::dbu_to_microns [$master getWidth]]}]
+  }
+  foreach t {0 1 2} {
+    set inst [$block findInst spare_${k}_tie_$t]
+    $inst setLocation [ord::microns_to_dbu [expr {$x + $offset}]] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset + [ord::dbu_to_microns [$tielo getWidth]]}]
+  }
+  if {$loads > 24} { error "spare group $k has $loads inputs for 3 tie cells" }
+}
+
+# {distance x y}: the core point on a 10 um grid farthest from every group's
+# first cell, and its distance in um.
+proc spare_farthest_point {core_um} {
+  lassign $core_um cx0 cy0 cx1 cy1
+  set worst {-1 0 0}
+  for {set x $cx0} {$x <= $cx1 + 0.001} {set x [expr {$x + 10.0}]} {
+    for {set y $cy0} {$y <= $cy1 + 0.001} {set y [expr {$y + 10.0}]} {
+      set nearest 1e12
+      foreach point $::spare_points {
+        lassign $point px py
+        set d [expr {hypot($x - $px, $y - $py)}]
+        if {$d < $nearest} { set nearest $d }
+      }
+      if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
+    }
+  }
+  return $worst
+}
+
+# Puts enough groups for FRACTION of the logic area on a grid of at most
+# MAX_PITCH um, then more where a core point lies over REACH um from one.
+proc place_spare_groups {fraction max_pitch halo reach} {
+  set ::spare_points {}
   set block [ord::get_db_block]
   set db [ord::get_db]
   set core [$block getCoreArea]
@@ -101,45 +159,32 @@ proc place_spare_groups {fraction max_pitch halo} {
     if {$width / $nx > $height / $ny} { incr nx } else { incr ny }
   }
   set boxes [spare_keepouts $halo]
-  set tielo [$db findMaster sg13g2_tielo]
   set k 0
   for {set i 0} {$i < $nx} {incr i} {
     for {set j 0} {$j < $ny} {incr j} {
       set x [expr {$cx0 + ($i + 0.5) * $width / $nx}]
       set y [expr {$cy0 + ($j + 0.5) * $height / $ny}]
       lassign [spare_free_point $x $y $boxes $core_um] x y
-      set ties {}
-      foreach t {0 1 2} {
-        set inst [odb::dbInst_create $block $tielo spare_${k}_tie_$t]
-        set net [odb::dbNet_create $block spare_${k}_tie_$t]
-        [$inst findITerm L_LO] connect $net
-        lappend ties $net
-      }
-      set loads 0
-      set offset 0.0
-      foreach {name master_name} $::spare_group {
-        set master [$db findMaster $master_name]
-        set inst [odb::dbInst_create $block $master spare_${k}_$name]
-        foreach iterm [$inst getITerms] {
-          set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-          $iterm connect [lindex $ties [expr {$loads / 8}]]
-          incr loads
-        }
-        $inst setLocation [ord::microns_to_dbu [expr {$x + $offset}]] [ord::microns_to_dbu $y]
-        $inst setPlacementStatus PLACED
-        set offset [expr {$offset + [ord::dbu_to_microns [$master getWidth]]}]
-      }
-      foreach t {0 1 2} {
-        set inst [$block findInst spare_${k}_tie_$t]
-        $inst setLocation [ord::microns_to_dbu [expr {$x + $offset}]] [ord::microns_to_dbu $y]
-        $inst setPlacementStatus PLACED
-        set offset [expr {$offset + [ord::dbu_to_microns [$tielo getWidth]]}]
-      }
-      if {$loads > 24} { error "spare group has $loads inputs for 3 tie cells" }
+      add_spare_group $k $x $y
+      lappend ::spare_points [list $x $y]
       incr k
     }
   }
+  # Keep-outs push some groups away from their grid points, so the core is
+  # searched on a 10 um grid for its point farthest from a group; a group goes
+  # to that point (or the nearest free one) while it lies over REACH um away.
+  for {set added 0} {1} {incr added} {
+    lassign [spare_farthest_point $core_um] distance x y
+    if {$distance <= $reach} break
+    if {$added == 40} { error "spares: 40 groups added and a core point is still $distance um from one" }
+    lassign [spare_free_point $x $y $boxes $core_um] x y
+    add_spare_group $k $x $y
+    lappend ::spare_points [list $x $y]
+    puts [format "spares: group %d added at (%.1f, %.1f) um, %.1f um from the nearest group" $k $x $y $distance]
+    incr k
+  }
+  lassign [spare_farthest_point $core_um] distance x y
+  puts [format "spares: farthest core point (%.1f, %.1f) um, %.1f um from a group centre" $x $y $distance]
   # Supplies first: global_connect skips dont_touch instances.
   global_connect
   # Gates, ties and their nets stay as they are through repair.

@@ -20,7 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # carries straps over the SRAMs only.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -spacing 25.0 -offset 20.0 -extend_to_boundary
+# Offset 17 um: at 20 um the last VSS strap ended 1.16 um from the east edge,
+# and its via stack's Metal3 came within 0.16 um of the east pins (M3.b).
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -spacing 25.0 -offset 17.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID

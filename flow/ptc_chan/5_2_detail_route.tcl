@@ -10,14 +10,10 @@ file mkdir $reports
 set start [clock seconds]
 
 # DECAP AND FILL
-# Both go in before detailed routing: decap placed after the wires breaks
-# Metal1 spacing (M1.b). Decap values are the gate capacitance of the cells'
-# 1.42 um2 and 2.84 um2 of thin oxide at about 13 fF/um2.
-analyze_power_grid -net VDD -corner slow -source_type STRAPS
-insert_decap -target_cap 300 -cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018}
-# The placer's grid does not hold the new decap cells until it is built again.
-detailed_placement
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# Every placement gap takes decap where one fits (sg13g2_decap_8, then
+# sg13g2_decap_4) and plain fill in the rest, all before detailed routing:
+# decap placed after the wires breaks Metal1 spacing (M1.b).
+filler_placement $::gap_cells
 global_connect
 check_placement -verbose
 set decaps 0
@@ -43,7 +39,7 @@ while {[check_antennas -report_file $reports/5_2_antennas_$round.rpt] > 0 && $ro
   incr round
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $::gap_cells
   global_connect
   check_placement -verbose
   detailed_route -output_drc $reports/5_2_drc_antenna_$round.rpt -verbose 1

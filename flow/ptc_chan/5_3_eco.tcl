@@ -28,15 +28,16 @@ read_corner_parasitics
 report_slack "routed, before the ECO"
 
 # CLOCK-PIN SLEW
-# Sign-off holds register clock pins to 150 ps at the typical corner. A pin
-# over 0.20 ns at the slow corner gets a buffer of its own beside it.
+# Sign-off holds register clock pins to 150 ps at the typical corner. Run
+# chan-route-3 had one pin at 150.65 ps there and under 0.20 ns at the slow
+# corner; a pin over 0.15 ns at the slow corner gets a buffer of its own.
 set slow_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match spare_* [get_full_name $pin]]} continue
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > 0.20} { lappend slow_pins [get_full_name $pin] $slew }
+  if {$slew > 0.15} { lappend slow_pins [get_full_name $pin] $slew }
 }
-puts "clock pins over 0.20 ns at the slow corner: [expr {[llength $slow_pins] / 2}]"
+puts "clock pins over 0.15 ns at the slow corner: [expr {[llength $slow_pins] / 2}]"
 
 remove_fillers
 global_route -start_incremental
@@ -61,7 +62,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $::gap_cells
 global_connect
 puts "ECO placed in [expr {[clock seconds] - $start}] s"
 
@@ -71,7 +72,7 @@ set violations [check_antennas -report_file $reports/5_3_antennas.rpt]
 if {$violations > 0} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $::gap_cells
   global_connect
   detailed_route -output_drc $reports/5_3_drc_antenna.rpt -verbose 1
   set violations [check_antennas -report_file $reports/5_3_antennas.rpt]

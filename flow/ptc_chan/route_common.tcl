@@ -83,6 +83,9 @@ proc buffer_scan_outputs {} {
 # +0.157 ns, so repair leaves 0.3 ns. Hold repair keeps it too.
 set ::setup_margin 0.3
 
+# Cells for the placement gaps: decap first, plain fill where none fits.
+set ::gap_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
 proc sram_insts {} {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -98,6 +101,8 @@ proc report_tree {} {
   set late {}
   set early {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Spare flops have their clock pins tied.
+    if {[string match spare_* [get_full_name $pin]]} continue
     lappend late [get_property $pin arrival_max_rise]
     lappend early [get_property $pin arrival_min_rise]
   }
