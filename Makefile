@@ -36,5 +36,6 @@ include flow/ptc_chan.mk
 include flow/ptc_chan_route.mk
 include flow/ptc_chan_final.mk
 include flow/ptc_top.mk
+include flow/ptc_top_final.mk
 include flow/flat.mk
 include flow/checks.mk

@@ -5,7 +5,11 @@
 include flow/common/final.mk
 
 CHAN_FINAL ?= build/ptc_chan
-$(eval $(call final_stage,ptc_chan,$(CHAN_ROUTE_BUILD)/5_3_eco.odb,$(CHAN_FINAL),,,$(CHAN_ROUTE_CPUS)))
+# The routed database that the final stages take. Run chan-route-5 met
+# sign-off's timing without the ECO stage (5_3_eco.odb), whose full reroute
+# lost 1.1 ns (runs/chan-route-3.rst).
+CHAN_ROUTED ?= $(CHAN_ROUTE_BUILD)/5_2_detail_route.odb
+$(eval $(call final_stage,ptc_chan,$(CHAN_ROUTED),$(CHAN_FINAL),,,$(CHAN_ROUTE_CPUS)))
 
 CHAN_FINAL_VIEWS = $(CHAN_BUILD)/views/ptc_chan_slow.lib $(CHAN_BUILD)/views/ptc_chan_typ.lib \
   $(CHAN_BUILD)/views/ptc_chan_fast.lib $(CHAN_BUILD)/views/ptc_chan.lef

@@ -7,3 +7,9 @@ top-place-2,ptc_top,dac4e43,3_4_report (placed),+0.278,0.000,,1 (trial global ro
 top-place-3,ptc_top,dac4e43,3_4_report (placed),+0.246,0.000,,273 (trial global route; north strip),,353950 (own cells at synthesis),scan stitched: 14 chains, longest 1642 flops; flush PASS
 chan-route-1,ptc_chan,dac4e43,5_2_detail_route (routed; extracted),+0.110,0.000,-0.091 (slow; u_fir_hist A_DIN),0,0 (router),1012561,clock tree 1741 buf_16; skew 0.51 ns slow; 10 antenna nets over the limit after routing
 chan-route-2,ptc_chan,dac4e43,5_2_detail_route (routed; extracted),+0.157,0.000,+0.021 (fast),0,0 (router),1017462,antenna round after routing: 0 nets; SRAM hold margin in repair; skew 0.508 ns slow; 2 antenna nets over fanout 8 (diodes)
+chan-route-3,ptc_chan,dac4e43,5_2_detail_route (routed; extracted),-0.423 (sign-off),-5.967,+0.016 (fast; sign-off),0,0 (router; sign-off routing PASS),1017462,spares 90 groups; repair at sign-off's corner RC with 0.3 ns margin; signoff --only slack: 41 setup misses at clock-gate enables; one clock pin 150.65 ps at typ
+top-route-1,ptc_top,dac4e43,3_4_report (placed),+0.292,0.000,,0 (trial global route),,448708 (own cells placed),north strip 37.80 um (was 18.90; overflow 273); die 6427.68 x 1296.54 um; top utilisation 49.6%
+top-route-2,ptc_top,dac4e43,3_4_report (placed),+0.451,0.000,,0 (trial global route; 22 s),,447906 (own cells placed),Metal1-Metal5 tracks at 0.48 x 0.42 um as in the partition
+top-route-3,ptc_top,dac4e43,4_1_cts,-0.463 (u_chan0/scan_in; placed views),-0.918,+0.047,,,516280 (own cells),own trunk along the south strip; gated trees and lockups balanced; skew 0.323 ns slow 0.162 ns fast
+top-route-4,ptc_top,dac4e43,5_2_detail_route (stopped at iteration 6),-0.010 (global route),-0.010,+0.005 (global route),0,2619 (router; Metal4 and TopMetal1 over the logs),523389 (own cells),trunk hops over the logs; Metal4 and TopMetal1 without adjustment; 861 partition diodes; 0 antenna nets at global route
+top-route-5,ptc_top,dac4e43,5_2_detail_route (stopped at iteration 4),-0.010 (global route),-0.010,+0.005 (global route),0,2230 (router; 1610 on TopMetal1 over the logs),523389 (own cells),Metal2 and Metal4 blocked over the logs; TopMetal1 overfilled at no adjustment (spacing 1.64 um on a 2.28 um pitch)

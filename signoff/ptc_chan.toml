@@ -1,10 +1,14 @@
 include = "signoff/ptc_chan.limits.toml"
 design = "designs/ptc_chan.json"
 
+# The folder of the final database and GDS (flow/ptc_chan_final.mk).
+[vars]
+final_dir = "build/ptc_chan"
+
 [files]
 synth = "build/ptc_chan/results/ihp-sg13g2/ptc_chan/base/1_2_yosys.v"
-odb = "build/ptc_chan/final.odb"
-gds = "build/ptc_chan/final.gds"
+odb = "$final_dir/final.odb"
+gds = "$final_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,16 @@
 include = "signoff/ptc_top.limits.toml"
 design = "designs/ptc_top.json"
 
+# The folders of the final databases and GDS of the top and of the partition.
+[vars]
+top_dir = "build/ptc_top"
+partition_dir = "build/ptc_chan"
+partition_run = "build/signoff/ptc_chan"
+
 [files]
 synth = "build/ptc_top/results/1_synth.v"
-odb = "build/ptc_top/final.odb"
-gds = "build/ptc_top/final.gds"
+odb = "$top_dir/final.odb"
+gds = "$top_dir/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +40,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "ptc_chan"
 lef = "build/ptc_chan/views/ptc_chan.lef"
-gds = "build/ptc_chan/final.gds"
+gds = "$partition_dir/final.gds"
 lib = { slow = "build/ptc_chan/views/ptc_chan_slow.lib", typical = "build/ptc_chan/views/ptc_chan_typ.lib", fast = "build/ptc_chan/views/ptc_chan_fast.lib" }
-report = "build/signoff/ptc_chan/report.json"
+report = "$partition_run/report.json"
 
 # CROSSINGS
 # rst_n is asynchronous; each clock has its own two-stage synchroniser.

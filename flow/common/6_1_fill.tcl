@@ -9,6 +9,18 @@ read_db $in_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# NAMES
+# A Verilog netlist can't hold a wire and a cell of one name, and the spare
+# groups' tie nets share their tie cells' names: such a net gets '_net'.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename ${name}_net
+  incr renamed
+}
+puts "nets renamed apart from cells of their name: $renamed"
+
 # METAL FILL
 # The platform's rules (5 x 2 um shapes, 1.0 um from wires, 1.2 um apart) left
 # Metal2 at 16.5 % and Metal5 at 27.9 % on the partition against the kit's 35 %.

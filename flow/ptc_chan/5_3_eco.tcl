@@ -1,6 +1,6 @@
 # ECO on the routed partition: the extracted parasitics at sign-off's
-# corner scaling, then clock-pin slew, setup and hold repair, and an
-# incremental route of the changed nets. Written as 5_3_eco.odb.
+# corner scaling, then clock-pin slew, setup and hold repair, and the
+# design routed again with the repaired cells. Written as 5_3_eco.odb.
 source flow/common/stage.tcl
 source flow/ptc_chan/route_common.tcl
 set out $::env(CHAN_ROUTE_BUILD)
@@ -35,19 +35,17 @@ set slow_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match spare_* [get_full_name $pin]]} continue
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > 0.15} { lappend slow_pins [get_full_name $pin] $slew }
+  if {$slew > 0.15} { lappend slow_pins $pin $slew }
 }
 puts "clock pins over 0.15 ns at the slow corner: [expr {[llength $slow_pins] / 2}]"
 
 remove_fillers
-global_route -start_incremental
 set count 0
-foreach {name slew} $slow_pins {
-  set iterm [$block findITerm $name]
-  lassign [$iterm getAvgXY] - x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+foreach {pin slew} $slow_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-  puts [format "%s: %.3f ns, buffered by eco_clkbuf_%d" $name $slew $count]
+  puts [format "%s: %.3f ns, buffered by eco_clkbuf_%d" [get_full_name $pin] $slew $count]
   incr count
 }
 
@@ -61,7 +59,26 @@ repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# REROUTE
+# The router stops on the wires of moved and resized cells (DRT-1010, a
+# non-orthogonal segment), including on nets whose pins did not change, so
+# every signal wire is taken out and the design is routed again.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: wires of $destroyed nets taken out"
+set_route_adjustments
+pin_access
+global_route -congestion_report_file $reports/5_3_congestion.rpt
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
 filler_placement $::gap_cells
 global_connect
 puts "ECO placed in [expr {[clock seconds] - $start}] s"
