@@ -11,9 +11,12 @@ CHECKS_CPUS ?= 0-1
 CHECKS_THREADS ?= 2
 CHECKS_OPENROAD = CHECK_THREADS=$(CHECKS_THREADS) taskset -c $(CHECKS_CPUS) openroad -no_init -threads $(CHECKS_THREADS) -exit
 
-# The final database, and the typical-corner parasitics that the views stage extracts from it.
+# The final database, and the parasitics that the views stage extracts from
+# it: typical for the checks that read one SPEF, and each corner's own
+# (CORNER in the name) for the clock tree.
 CHAN_CHECK_DB ?= build/ptc_chan/final.odb
 CHAN_CHECK_SPEF ?= build/ptc_chan/views/ptc_chan_typ.spef
+CHAN_CHECK_CORNER_SPEF ?= build/ptc_chan/views/ptc_chan_CORNER.spef
 TOP_CHECK_DB ?= $(or $(TOP_RESULTS),build/ptc_top/results)/3_3_detail_place.odb
 TOP_CHECK_SPEF ?=
 TOP_CHECK_PARASITICS ?=
@@ -35,7 +38,8 @@ define physical_checks
 	done; \
 	for corner in slow fast; do \
 	  log=$(CHECKS_BUILD)/$(1)_clock_tree_$$corner.log; \
-	  CHECK_CORNER=$$corner $(2) $(CHECKS_OPENROAD) flow/checks/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  CHECK_CORNER=$$corner $(2) $(if $(3),CHECK_SPEF=$(subst CORNER,$$corner,$(3))) $(CHECKS_OPENROAD) \
+	    flow/checks/clock_tree.tcl > $$log 2>&1 || status=1; \
 	  echo "$$(tail -1 $$log)  ($$log)"; \
 	done; \
 	exit $$status
@@ -44,7 +48,7 @@ endef
 .PHONY: check-chan-physical check-top-physical
 check-chan-physical:
 	$(call physical_checks,ptc_chan,CHECK_DB=$(CHAN_CHECK_DB) CHECK_SPEF=$(CHAN_CHECK_SPEF) \
-	  SKEW_LIMIT_NS=$(CHAN_SKEW_LIMIT_NS))
+	  SKEW_LIMIT_NS=$(CHAN_SKEW_LIMIT_NS),$(CHAN_CHECK_CORNER_SPEF))
 
 check-top-physical:
 	$(call physical_checks,ptc_top,CHECK_DB=$(TOP_CHECK_DB) CHECK_SPEF=$(TOP_CHECK_SPEF) \

@@ -56,6 +56,37 @@ foreach fill [$block getFills] {
     incr removed
   }
 }
+# KEEP-OUTS
+# FILL_KEEPOUT_NORTH "LAYER UM": no fill on LAYER within UM of the die's
+# north edge (a partition's supply pins, which the top's bus covers there).
+# FILL_KEEPOUT_MASTER "LAYER MASTER": no fill on LAYER over instances of
+# MASTER (the partitions at the top, which hold their own fill there).
+set boxes {}
+if {[info exists ::env(FILL_KEEPOUT_NORTH)] && $::env(FILL_KEEPOUT_NORTH) ne ""} {
+  lassign $::env(FILL_KEEPOUT_NORTH) layer distance
+  set die [$block getDieArea]
+  lappend boxes $layer [list [$die xMin] [expr {[$die yMax] - [ord::microns_to_dbu $distance]}] [$die xMax] [$die yMax]]
+}
+if {[info exists ::env(FILL_KEEPOUT_MASTER)] && $::env(FILL_KEEPOUT_MASTER) ne ""} {
+  lassign $::env(FILL_KEEPOUT_MASTER) layer master
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set box [$inst getBBox]
+    lappend boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set kept_out 0
+foreach {layer box} $boxes {
+  lassign $box x0 y0 x1 y1
+  foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ne $layer} continue
+    set rect [$fill getRect]
+    if {[$rect xMax] <= $x0 || [$rect xMin] >= $x1 || [$rect yMax] <= $y0 || [$rect yMin] >= $y1} continue
+    odb::dbFill_destroy $fill
+    incr kept_out
+  }
+}
+puts "fill: $kept_out shapes removed from the keep-outs"
 puts "fill: [llength [$block getFills]] shapes up to $fill_top_layer, $removed above it removed,\
   [expr {[clock seconds] - $start}] s"
 global_connect

@@ -43,6 +43,11 @@ report_worst_slack -min -digits 3
 write_timing_model -library_name ptc_chan_$corner -cell_name ptc_chan $views/ptc_chan_$corner.lib
 puts "wrote $views/ptc_chan_$corner.lib"
 if {$corner eq "slow"} {
+  # TopMetal2 holds only fill, and the top's supply bus runs over it: the
+  # abstract leaves that layer out, and the top keeps its own fill off it.
+  foreach fill [[ord::get_db_block] getFills] {
+    if {[[$fill getTechLayer] getName] eq "TopMetal2"} { odb::dbFill_destroy $fill }
+  }
   write_abstract_lef -bloat_occupied_layers $views/ptc_chan.lef
   puts "wrote $views/ptc_chan.lef"
 }
