@@ -98,7 +98,7 @@ $(TOP_BUILD)/reports/1_4_cell_count.txt: $(TOP_BUILD)/stamps/1_4_cell_count.sha
 # Scan chains are stitched after global placement once the stitch stage exists;
 # the partition's chain lengths only complete its report.
 TOP_STITCH ?= $(wildcard $(TOP_FLOW)/3_1b_scan_stitch.tcl)
-TOP_PLACED = $(if $(TOP_STITCH),3_1b_scan_stitch,3_1_global_place)
+TOP_PLACED = $(if $(TOP_STITCH),3_1c_spares,3_1_global_place)
 export TOP_PLACED
 
 $(eval $(call top_stage,2_1_floorplan,$(TOP_RESULTS)/1_synth.v,$(TOP_VIEW_FILES)))
@@ -107,7 +107,8 @@ $(eval $(call top_stage,2_3_pdn,$(TOP_RESULTS)/2_2_scan_replace.odb))
 $(eval $(call top_stage,3_1_global_place,$(TOP_RESULTS)/2_3_pdn.odb))
 $(TOP_BUILD)/stamps/3_1b_scan_stitch.sha: private TOP_FOREIGN = $(wildcard build/ptc_chan/3_1b_scan_stitch.chains)
 $(eval $(call top_stage,3_1b_scan_stitch,$(TOP_RESULTS)/3_1_global_place.odb,flow/common/scan_stitch.tcl))
-$(eval $(call top_stage,3_2_resize,$(TOP_RESULTS)/$(TOP_PLACED).odb))
+$(eval $(call top_stage,3_1c_spares,$(TOP_RESULTS)/3_1b_scan_stitch.odb,flow/common/spares.tcl))
+$(eval $(call top_stage,3_2_resize,$(TOP_RESULTS)/3_1c_spares.odb))
 $(eval $(call top_stage,3_3_detail_place,$(TOP_RESULTS)/3_2_resize.odb))
 
 # REPORTS
@@ -130,3 +131,32 @@ $(TOP_BUILD)/reports/3_4_report.done: $(TOP_BUILD)/stamps/3_4_report.sha
 TOP_EARLY ?= $(TOP_RESULTS)/1_synth.v
 top-early: $(TOP_EARLY)
 	$(TOP_RUN) signoff run signoff/ptc_top.toml --early $(TOP_EARLY) --out build/signoff/early_top
+
+# CLOCK TREE AND ROUTE
+# From the placed database to the routed one, in a build folder of its own,
+# each stage in its own openroad session on cores and threads of its own.
+TOP_ROUTE := $(abspath build/ptc_top_route)
+TOP_ROUTE_CPUS ?= 8-13
+TOP_ROUTE_THREADS ?= 6
+TOP_ROUTE_OPENROAD = PROJECT_DIR=$(abspath .) TOP_BUILD=$(TOP_BUILD) TOP_ROUTE=$(TOP_ROUTE) VIEWS_DIR=$(TOP_VIEWS) \
+  TOP_THREADS=$(TOP_ROUTE_THREADS) taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit
+TOP_ROUTE_COMMON = $(TOP_COMMON) $(TOP_FLOW)/route_common.tcl $(TOP_VIEW_FILES)
+
+# STAGE: name, input database
+define top_route_stage
+$(TOP_ROUTE)/stamps/$(1).sha: $(2) $(TOP_FLOW)/$(1).tcl $(TOP_ROUTE_COMMON) top-force
+	$$(top_stamp)
+$(TOP_ROUTE)/$(1).odb: $(TOP_ROUTE)/stamps/$(1).sha
+	mkdir -p $(TOP_ROUTE)/logs
+	$(TOP_ROUTE_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP_ROUTE)/logs/$(1).log 2>&1 \
+	  || (tail -30 $(TOP_ROUTE)/logs/$(1).log; exit 1)
+endef
+
+.PHONY: top-cts top-groute top-droute
+top-cts: $(TOP_ROUTE)/4_1_cts.odb
+top-groute: $(TOP_ROUTE)/5_1_global_route.odb
+top-droute: $(TOP_ROUTE)/5_2_detail_route.odb
+
+$(eval $(call top_route_stage,4_1_cts,$(TOP_RESULTS)/3_3_detail_place.odb))
+$(eval $(call top_route_stage,5_1_global_route,$(TOP_ROUTE)/4_1_cts.odb))
+$(eval $(call top_route_stage,5_2_detail_route,$(TOP_ROUTE)/5_1_global_route.odb))

@@ -56,3 +56,34 @@ gaps held plain fill only (``flow/checks/decap_gaps.tcl``), and the spare
 flops' clock pins (type CLOCK in the LEF) were open
 (``flow/checks/spare_coverage.tcl``). Run 4 fills the gaps with decap first
 and ties the clock pins.
+
+Runs 4 and 5
+------------
+
+Run ``chan-route-4`` filled every gap with decap first (41,014 decap and
+24,371 fill cells). It was stopped in detailed routing: a partial sign-off
+run on the filled GDS of run 3 had found ``M3.b`` between the east pins and
+the via stacks of the last TopMetal1 strap, 1.16 um from the east edge. The
+straps moved 3 um west (offset 17 um), and run ``chan-route-5`` started from
+the grid.
+
+Run ``chan-route-5`` needed 1,290 s of detailed routing with the decap cells
+in place, against about 1,100 s in run 3. The ECO stage's extraction with
+sign-off's scaling read +0.129 ns of setup and +0.035 ns of hold on its
+routed database, before any ECO repair. The placement of run 5 differs from
+run 3's in the spare groups (90, with their clocks tied) and the grid offset.
+
+The ECO stage then repaired one clock pin (0.156 ns at the slow corner),
+took out every signal wire and routed again, as incremental routing had
+stopped on stale wires (DRT-1010, a non-orthogonal segment on
+``e_dn_data[16]`` and nine other nets). The full reroute read -0.970 ns
+after extraction, with one antenna net. Its result is not used: the final
+stages take the routed database of run 5 (``CHAN_ROUTED`` in
+``flow/ptc_chan_final.mk``).
+
+A first whole sign-off run on that database stopped in the netlist checks:
+the spare groups' tie nets had their tie cells' names, which a Verilog
+netlist can't hold (``Cannot add cell `\spare_0_tie_0'``), and the same
+clash left 270 nets without parasitics. The fill stage renames such nets
+(``flow/common/6_1_fill.tcl``, NAMES). That run passed routing, lvs, slack,
+clocks, electrical, bench and coverage before it was stopped.

@@ -13,3 +13,9 @@ top-route-2,ptc_top,dac4e43,3_4_report (placed),+0.451,0.000,,0 (trial global ro
 top-route-3,ptc_top,dac4e43,4_1_cts,-0.463 (u_chan0/scan_in; placed views),-0.918,+0.047,,,516280 (own cells),own trunk along the south strip; gated trees and lockups balanced; skew 0.323 ns slow 0.162 ns fast
 top-route-4,ptc_top,dac4e43,5_2_detail_route (stopped at iteration 6),-0.010 (global route),-0.010,+0.005 (global route),0,2619 (router; Metal4 and TopMetal1 over the logs),523389 (own cells),trunk hops over the logs; Metal4 and TopMetal1 without adjustment; 861 partition diodes; 0 antenna nets at global route
 top-route-5,ptc_top,dac4e43,5_2_detail_route (stopped at iteration 4),-0.010 (global route),-0.010,+0.005 (global route),0,2230 (router; 1610 on TopMetal1 over the logs),523389 (own cells),Metal2 and Metal4 blocked over the logs; TopMetal1 overfilled at no adjustment (spacing 1.64 um on a 2.28 um pitch)
+chan-route-4,ptc_chan,dac4e43,5_2_detail_route (stopped in detailed routing),,,,0,,,decap first in every gap (41014 decap cells); stopped for the TopMetal1 strap offset (M3.b at the east pins)
+chan-route-5,ptc_chan,dac4e43,5_2_detail_route (routed; extracted),+0.129 (sign-off scaling),0.000,+0.035 (fast),0,0 (router),,straps at offset 17 um; 90 spare groups; final stages take this database
+chan-route-5-eco,ptc_chan,dac4e43,5_3_eco (full reroute),-0.970,-30.794,+0.045,0,,,ECO repair then every wire rerouted; timing lost; not used
+top-route-6,ptc_top,dac4e43,5_1_global_route (overflow),-1.407 (after the tree; u_bridge.a_resp_rdata),-21.086,+0.049,474 (over u_log1),,,routed partition views (2.142 ns slow latency); TopMetal1 at 0.3 and Metal4 blocked over the logs; skew 0.308 ns slow
+top-route-7,ptc_top,dac4e43,5_2_detail_route (stopped at iteration 10),-0.135 (global route),-1.795,-0.123 (global route; u_log0 A_DIN),0,1106 (router; 788 on TopMetal1 over u_log1),,60 um routing lane east of the logs; die 6487.68 x 1296.54 um; top utilisation 47.1%; 0 antenna nets at global route
+top-route-8,ptc_top,dac4e43,5_1_global_route (stopped in repair),-3.403 (global route before repair),-56.479,-1.354 (before repair),0,,,no Metal2 Metal4 TopMetal1 capacity over the logs; clock branches to the log band detour; skew 1.786 ns slow

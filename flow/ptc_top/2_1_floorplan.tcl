@@ -46,7 +46,7 @@ set halo_side 20.0
 set edge_gap 13.0
 set log_band 40.0
 
-# Channels and strips are at most 20 um, in whole sites and rows, so that the
+# Channels and the south strip are at most 20 um, in whole sites and rows, so that the
 # partitions' pins stay on the top's routing tracks.
 set channel [expr {floor(20.0 / $site_width) * $site_width}]
 # The rows keep one row height from the north and south edges, since the
@@ -54,21 +54,41 @@ set channel [expr {floor(20.0 / $site_width) * $site_width}]
 # snaps to whole rows.
 set rail_margin $row_height
 set strip [expr {floor((20.0 - $rail_margin) / $row_height) * $row_height + $rail_margin}]
+# The north strip carries the scan chains from partition to partition, their
+# returns to the west edge and the global controls: about 30 nets along the
+# whole die and 33 over u_chan0. At 18.90 um it had two global-route rows
+# and overflowed by 273, so it is about 40 um.
+set north_strip [expr {floor((40.0 - $rail_margin) / $row_height) * $row_height + $rail_margin}]
 
-# The top region is as narrow as the logs with their side halos allow.
+# The top region is as narrow as the logs with their side halos allow, and
+# a routing lane east of them. About 200 nets run between the log band and
+# the logic north of u_log1, and they pass beside the logs, not over them
+# (route_common.tcl). The halo and channel there were too few: global route
+# overflowed by 474 (run top-route-6). The lane of 60 um adds about 170
+# north-south tracks on Metal2 and Metal4; it holds no cells beside the logs.
+set log_lane 60.0
 set log_x [expr {ceil($halo_side / $site_width) * $site_width}]
-set region_width [expr {ceil(($log_x + $log_width + $halo_side) / $site_width - 0.001) * $site_width}]
+set region_width [expr {ceil(($log_x + $log_width + $halo_side + $log_lane) / $site_width - 0.001) * $site_width}]
 # A strip as wide as a channel east of u_chan3 gives its idle east link pins
 # room for their ties and a way in for the router.
 set die_width [expr {$region_width + 4 * ($channel + $chan_width) + $channel}]
-set die_height [expr {$chan_height + 2 * $strip}]
+set die_height [expr {$chan_height + $strip + $north_strip}]
 puts [format "partition %.2f x %.2f um, log SRAM %.2f x %.2f um" $chan_width $chan_height $log_width $log_height]
 
 # DIE
 # The strips around the partitions hold rows up to the west and east edges.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $rail_margin $die_width [expr {$die_height - $rail_margin}]] -site CoreSite
-source $::platform_dir/make_tracks.tcl
+
+# TRACKS
+# Metal1 to Metal5 on the cells' grid of 0.48 um by 0.42 um, as in the
+# partition, whose pins then lie on the top's tracks; the platform's pitches
+# miss that grid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Exact positions on the manufacturing grid: the lower-left corner of the placed outline.
 proc place_at {inst x y orient} {
@@ -102,8 +122,12 @@ foreach entry $partitions {
 }
 
 # LOG SRAMS
-# u_log0 sits 13 um inside the south edge, pins up; u_log1 faces it across the log
-# band, pins down. Both keep a 20 um halo to the die's west edge.
+# u_log0 sits 13 um inside the south edge, pins up; u_log1 13 um inside the
+# north edge, pins down. Both face the top's logic between them, so no net
+# has to cross a log: with u_log1 facing u_log0 across a 40 um band, about
+# 200 nets between the band and the logic north of u_log1 crossed it, and
+# detailed routing stopped at 1,106 violations over it (run top-route-7).
+# Both keep a 20 um halo to the die's west edge.
 proc find_log {name} {
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] eq $::log_macro && [string match "$name.*" [$inst getName]]} { return $inst }
@@ -112,7 +136,7 @@ proc find_log {name} {
 }
 set log0 [find_log u_log0]
 set log1 [find_log u_log1]
-set log1_y [expr {$edge_gap + $log_height + 2 * $halo_pin + $log_band}]
+set log1_y [expr {$die_height - $edge_gap - $log_height}]
 place_at $log0 $log_x $edge_gap MX
 place_at $log1 $log_x $log1_y R0
 
@@ -128,7 +152,7 @@ foreach inst [list $log0 $log1] {
   set y1 [um [$box yMax]]
   set pins_north [expr {[$inst getOrient] eq "MX"}]
   set hx0 [expr {$x0 - $halo_side}]
-  set hx1 [expr {$x1 + $halo_side}]
+  set hx1 [expr {$x1 + $halo_side + $log_lane}]
   set hy0 [expr {$y0 - ($pins_north ? $halo_side : $halo_pin)}]
   set hy1 [expr {$y1 + ($pins_north ? $halo_pin : $halo_side)}]
   if {$y0 <= $edge_gap + 0.001} { set hy0 [expr {$rail_margin + 2 * $row_height}] }
@@ -163,7 +187,7 @@ if {[lindex $edges end] > $die_width + 0.001} {
 }
 
 # PINS
-# AXI, irq, aclk, rst_n and test on the west edge north of the logs; adcN_data under
+# AXI, irq, aclk, rst_n and test on the west edge between the logs; adcN_data under
 # partition N at its own adc_data pins; clk at the middle of the south edge; the beam
 # stream on the north edge above the top region.
 set west_pins {}
@@ -173,8 +197,9 @@ foreach port [[ord::get_db_block] getBTerms] {
   if {[regexp {^(s_axi_|irq$|aclk$|rst_n$|scan_|test_mode$)} $name]} { lappend west_pins $name }
   if {[string match beam_* $name]} { lappend beam_pins $name }
 }
-set west_low [expr {[um [[$log1 getBBox] yMax]] + $halo_side}]
-set_io_pin_constraint -pin_names $west_pins -region left:$west_low-[expr {$die_height - 10}]
+set west_low [expr {[um [[$log0 getBBox] yMax]] + $halo_pin}]
+set west_high [expr {[um [[$log1 getBBox] yMin]] - $halo_pin}]
+set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names $beam_pins -region top:10-[expr {$region_width - 10}]
 set adc_x0 1e9
 set adc_x1 0
@@ -212,8 +237,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$die_width * $die_height - 4 * $chan_width * $chan_height}]
 puts [format "die %.2f x %.2f um, aspect %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "top region %.2f um wide; partitions %.2f x %.2f um; channels and east strip %s um; strips %.2f um" \
-  $region_width $chan_width $chan_height [join [lmap gap $channels {format %.2f $gap}] ", "] $strip]
+puts [format "top region %.2f um wide; partitions %.2f x %.2f um; channels and east strip %s um; strips %.2f um south, %.2f um north" \
+  $region_width $chan_width $chan_height [join [lmap gap $channels {format %.2f $gap}] ", "] $strip $north_strip]
 
 # The top region's own room: its area outside the logs' halo boxes.
 set halo_area 0.0

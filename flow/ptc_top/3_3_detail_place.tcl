@@ -10,7 +10,10 @@ read_sdc $::env(PROJECT_DIR)/flow/ptc_top/func.sdc
 source $::platform_dir/setRC.tcl
 
 # LEGALISATION
-detailed_placement
+# The spare flops of a group in a channel are wider than the channel's rows
+# (18.24 against 14.88 um) and go to the nearest strip, up to 650 um along
+# the channel: the legaliser's default reach left 22 of them unplaced.
+detailed_placement -max_displacement {700 700}
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

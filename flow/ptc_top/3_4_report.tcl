@@ -80,7 +80,8 @@ if {$gui} {
 # Congestion is judged before detailed routing; the routed database is not kept.
 if {$::env(TOP_MODE) eq "func"} {
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-  set_route_adjustments
+  source $::env(PROJECT_DIR)/flow/ptc_top/route_common.tcl
+  set_top_route_adjustments
   global_route -allow_congestion -congestion_report_file $reports/3_4_congestion.rpt -verbose
   if {$gui} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true

@@ -1,0 +1,166 @@
+# Shared by the top's stages from the clock tree on: both corners in one
+# session, so that setup is repaired at the slow corner and hold at the fast one.
+
+set ::log_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set ::chan_insts {u_chan0 u_chan1 u_chan2 u_chan3}
+
+proc load_corners {db_file sdc_file} {
+  set_thread_count $::env(TOP_THREADS)
+  define_corners slow fast
+  # The SRAM views name the fast corner at -55 C, the cells at -40 C.
+  foreach {corner cells srams} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $corner $::platform_dir/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $::sram_dir/lib/${::log_macro}_$srams.lib
+    read_liberty -corner $corner $::env(VIEWS_DIR)/ptc_chan_$corner.lib
+  }
+  read_db $db_file
+  read_sdc $sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
+# The partition's clock latency to its registers, from its timing view: the
+# midpoint of the view's shortest and longest clock-tree path, or the longest
+# alone where the view gives no shortest.
+proc chan_latency {corner} {
+  set text [read [open $::env(VIEWS_DIR)/ptc_chan_$corner.lib]]
+  set found {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([0-9.eE+-]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "ptc_chan_$corner.lib has no ${kind}_clock_tree_path on clk"
+    }
+    dict set found $kind $value
+  }
+  set shortest [dict get $found min]
+  set longest [dict get $found max]
+  if {$shortest <= 0.0} { return $longest }
+  return [expr {($shortest + $longest) / 2.0}]
+}
+
+proc chan_clock_pins {} {
+  return [lmap name $::chan_insts { get_pins $name/clk }]
+}
+
+# The top's own edge-triggered clock pins of one clock: no SRAM, no partition.
+proc own_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [list ptc_chan $::log_macro]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [expr {$sum / [llength $values]}]
+}
+
+# CLOCK TREE FIGURES
+# Late arrivals come from the slow corner and early ones from the fast corner.
+# report_clock_skew reads the lockup latches' falling edges as skew, so skew
+# comes from the arrivals at the edge-triggered clock pins.
+proc report_tree {} {
+  foreach clock {clk aclk} {
+    set late [lmap pin [own_clock_pins $clock] { get_property $pin arrival_max_rise }]
+    set early [lmap pin [own_clock_pins $clock] { get_property $pin arrival_min_rise }]
+    foreach {name values} [list "slow corner, late" $late "fast corner, early" $early] {
+      set values [lsort -real $values]
+      puts [format "clock tree %s, %s: %d register clock pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+        $clock $name [llength $values] [lindex $values 0] [lindex $values end] [mean $values] \
+        [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+  }
+  set clk_late [mean [lmap pin [own_clock_pins clk] { get_property $pin arrival_max_rise }]]
+  set clk_early [mean [lmap pin [own_clock_pins clk] { get_property $pin arrival_min_rise }]]
+  set slow_latency [chan_latency slow]
+  set fast_latency [chan_latency fast]
+  foreach pin [chan_clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    puts [format "clock tree: %s at %.3f ns (slow, late), %.3f ns (fast, early); with the view's %.3f / %.3f ns, %+.3f / %+.3f ns against the top's mean" \
+      [get_full_name $pin] $late $early $slow_latency $fast_latency \
+      [expr {$late + $slow_latency - $clk_late}] [expr {$early + $fast_latency - $clk_early}]]
+  }
+  foreach cell [get_cells -filter "ref_name == $::log_macro" *] {
+    set pin [get_pins [get_full_name $cell]/A_CLK]
+    puts [format "clock tree: %s at %.3f ns (slow, late), %.3f ns (fast, early)" [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clkbuf|clkload|clk_trunk|clk_delay|aclk_delay)} [$inst getName]]} { incr buffers }
+  }
+  puts "clock tree: $buffers buffers, delay cells and dummy loads"
+}
+
+proc report_slack {tag} {
+  puts "$tag:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+
+# The worst 10 setup and hold paths, one an endpoint, in full and as a list.
+proc write_paths {reports stage} {
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 \
+    > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 \
+    > $reports/${stage}_hold.rpt
+  report_checks -path_delay max -group_path_count 10 -format end >> $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format end >> $reports/${stage}_hold.rpt
+}
+
+# GLOBAL-ROUTE CAPACITY
+# The shared adjustments, with none on Metal4 and 0.3 on TopMetal1. About
+# 200 nets run between the log band and the logic north of u_log1, beside
+# the logs, where Metal4 carries most of them. TopMetal1's spacing of
+# 1.64 um on a 2.28 um pitch leaves 2 usable tracks in a gcell of 7.2 um:
+# 0.3 gives 2, no adjustment 3, which left 1,600 violations on TopMetal1,
+# and 0.35 only 1.
+#
+# Over the logs nothing runs north-south. The SRAM's Metal4 obstruction
+# leaves gaps of 3.3 um between its stripes and supply pins, which global
+# route counted as tracks; detailed route then shorted 1,984 Metal4 wires to
+# VDD and VSS there. TopMetal1, at 2 tracks a gcell, still left 788
+# violations over the logs after 10 iterations, among the grid's straps and
+# vias. Metal2, Metal4 and TopMetal1 get no capacity over each log but for
+# 5 um along its pin edge; the grid keeps its straps there, which a routing
+# obstruction would forbid.
+proc set_top_route_adjustments {} {
+  set_route_adjustments
+  set_global_routing_layer_adjustment Metal4 0.0
+  set_global_routing_layer_adjustment TopMetal1 0.3
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::log_macro} continue
+    set box [$inst getBBox]
+    set low [expr {double([$box yMin]) / $dbu}]
+    set high [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "MX"} {
+      set high [expr {$high - 5.0}]
+    } else {
+      set low [expr {$low + 5.0}]
+    }
+    set region [list [expr {double([$box xMin]) / $dbu}] $low [expr {double([$box xMax]) / $dbu}] $high]
+    foreach layer {Metal2 Metal4 TopMetal1} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+  }
+}
+
+# HOLD REPAIR
+# With the test controls free, so that the shift paths get their hold buffers
+# too. 0.05 ns of margin on every endpoint.
+proc hold_repair {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  # Hold repair keeps setup margin: a delay cell on u_axi.req_addr[3], which
+  # drives a log address and a read-data select, cost that path 1.41 ns.
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+# Cells for the placement gaps: decap first, plain fill where none fits.
+set ::gap_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
