@@ -44,7 +44,8 @@ if [ ! -s "$cells" ]; then
 fi
 
 # SCAN FLOPS
-count_flops() { grep -c '^ *sg13g2_sdfrbp' "$1" || true; }
+# Spare flops (instances spare_*) have their inputs tied and are on no chain.
+count_flops() { grep '^ *sg13g2_sdfrbp' "$1" | grep -c -v '^ *sg13g2_sdfrbp[a-z_0-9]* *\\\?spare_' || true; }
 case $level in
   ptc_chan)
     bench=flush_chan_tb
