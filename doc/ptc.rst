@@ -553,17 +553,22 @@ channel, the lowest. The goal is at least 1.0.
 Floorplan and budgets
 ---------------------
 
-The die is a 5:1 strip. From the west: the top region (830 um), then P0 to
-P3, with 20 um channels between them, and 20 um strips of top-level rows
-north and south of the partition row. The partition's outline follows from
-its measured cell area (scan flops at their scan twin's area) at 52%
-utilisation and from the die's aspect of 5:1: 910 + 4w = 5 (h + 40). With
-the RTL at ``LO_W`` = 12 this gives a partition of 1,376.16 x 1,239.84 um
-and a die of 6,427.68 x 1,277.64 um (aspect 5.03). Channels and strips are
-whole sites and rows (19.68 um and 18.90 um), and a 19.68 um strip east of
-P3 gives its idle east link pins room. The plan's estimates
-(1,170 x 1,078 um partitions, a 5,590 x 1,118 um die) assumed 16,000 cells
-a partition, where synthesis gives about 40,000.
+The die is a 5:1 strip. From the west: the top region, then P0 to P3,
+with 20 um channels between them, an 18.90 um strip of top-level rows south
+of the partition row and a 37.80 um strip north of it. The partition's
+outline follows from its measured cell area (scan flops at their scan twin's
+area) at 52% utilisation and from the die's aspect of 5:1. With the RTL at
+``LO_W`` = 12 this gives a partition of 1,376.16 x 1,239.84 um. Channels and
+strips are whole sites and rows (19.68 um, 18.90 um and 37.80 um), and a
+19.68 um strip east of P3 gives its idle east link pins room. The north
+strip carries the scan chains between the partitions, their returns and the
+global controls along the whole die; at 18.90 um its trial global route
+overflowed. The top region is 974.88 um wide: the logs with their halos and
+a 150 um routing lane east of them, free of cells, which takes the beam
+stream's nets and the north strip's nets past ``u_log1``. The die is
+6,577.92 x 1,296.54 um (aspect 5.07). The plan's estimates (1,170 x 1,078 um
+partitions, a 5,590 x 1,118 um die) assumed 16,000 cells a partition, where
+synthesis gives about 40,000.
 
 - Partition: ``u_lo_sin`` at the south edge (MX, pins up), 13 um inside it;
   ``u_lo_cos`` about 350 um higher (R0, pins down), facing it across band A
@@ -574,9 +579,11 @@ a partition, where synthesis gives about 40,000.
   west and east edges at equal y. ``adc_data`` and ``clk`` are on the south
   edge, controls and scan on the north edge. Supply pins are on TopMetal1 at
   the north end only.
-- Top region: ``u_log0`` at the south edge (MX, pins up), ``u_log1`` above
-  it (R0, pins down), the AXI slave near the west pins, the correction unit
-  and stream buffer north of the logs, the link endpoint at the east edge.
+- Top region: ``u_log0`` at the south edge (MX, pins up) and ``u_log1`` at
+  the north edge (R0, pins down), each 13 um inside it, both facing the top's
+  logic between them, so that no net crosses a log. The AXI slave sits near
+  the west pins, which lie between the logs; the beam stream's pins stand on
+  the north edge over the lane; the link endpoint is at the east edge.
 - Halos: 40 um on an SRAM's pin side, 20 um on its other sides.
 - Utilisation: 52% in the partitions, 54% in the top region (the core without
   the partition outlines).

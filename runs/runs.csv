@@ -19,3 +19,4 @@ chan-route-5-eco,ptc_chan,dac4e43,5_3_eco (full reroute),-0.970,-30.794,+0.045,0
 top-route-6,ptc_top,dac4e43,5_1_global_route (overflow),-1.407 (after the tree; u_bridge.a_resp_rdata),-21.086,+0.049,474 (over u_log1),,,routed partition views (2.142 ns slow latency); TopMetal1 at 0.3 and Metal4 blocked over the logs; skew 0.308 ns slow
 top-route-7,ptc_top,dac4e43,5_2_detail_route (stopped at iteration 10),-0.135 (global route),-1.795,-0.123 (global route; u_log0 A_DIN),0,1106 (router; 788 on TopMetal1 over u_log1),,60 um routing lane east of the logs; die 6487.68 x 1296.54 um; top utilisation 47.1%; 0 antenna nets at global route
 top-route-8,ptc_top,dac4e43,5_1_global_route (stopped in repair),-3.403 (global route before repair),-56.479,-1.354 (before repair),0,,,no Metal2 Metal4 TopMetal1 capacity over the logs; clock branches to the log band detour; skew 1.786 ns slow
+chan-signoff,ptc_chan,dac4e43,signoff run (whole; commit 0644d20),+0.216 (func slow),0.000,+0.037 (shift fast),0,0 (router; drc and lvs clean),807758 (cell area with spares),SIGNOFF PASS; 29 checks passed; power 48.2 mW; IR 0.509%

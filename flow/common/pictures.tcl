@@ -10,7 +10,7 @@ file mkdir [file dirname $out]
 set die [$block getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-set width [expr {min(2400, max(1200, int(([lindex $area 2] - [lindex $area 0]) / 2.5)))}]
+set width [expr {min(2000, max(1000, int(([lindex $area 2] - [lindex $area 0]) / 3.3)))}]
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -27,8 +27,7 @@ if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION) ne ""}
   set_route_adjustments
   global_route -allow_congestion -congestion_report_file ${out}_congestion.rpt
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/StdCells/*" visible true
-  gui::set_display_controls "Instances/Macros" visible true
+  gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_heatmap Routing ShowLegend 1

@@ -66,7 +66,11 @@ set north_strip [expr {floor((40.0 - $rail_margin) / $row_height) * $row_height 
 # (route_common.tcl). The halo and channel there were too few: global route
 # overflowed by 474 (run top-route-6). The lane of 60 um adds about 170
 # north-south tracks on Metal2 and Metal4; it holds no cells beside the logs.
-set log_lane 60.0
+# With u_log1 at the north edge the lane also carries the beam stream's 194
+# nets from the north edge down to the logic: at 60 um, global route
+# overflowed by 2,554 over u_log1, mostly on Metal4. At 150 um it has about
+# 310 tracks on Metal4 and 110 on Metal2.
+set log_lane 150.0
 set log_x [expr {ceil($halo_side / $site_width) * $site_width}]
 set region_width [expr {ceil(($log_x + $log_width + $halo_side + $log_lane) / $site_width - 0.001) * $site_width}]
 # A strip as wide as a channel east of u_chan3 gives its idle east link pins
@@ -189,7 +193,7 @@ if {[lindex $edges end] > $die_width + 0.001} {
 # PINS
 # AXI, irq, aclk, rst_n and test on the west edge between the logs; adcN_data under
 # partition N at its own adc_data pins; clk at the middle of the south edge; the beam
-# stream on the north edge above the top region.
+# stream on the north edge over the lane east of the logs.
 set west_pins {}
 set beam_pins {}
 foreach port [[ord::get_db_block] getBTerms] {
@@ -200,7 +204,13 @@ foreach port [[ord::get_db_block] getBTerms] {
 set west_low [expr {[um [[$log0 getBBox] yMax]] + $halo_pin}]
 set west_high [expr {[um [[$log1 getBBox] yMin]] - $halo_pin}]
 set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names $beam_pins -region top:10-[expr {$region_width - 10}]
+# The beam stream's pins stand over the lane east of u_log1 and the channel
+# beside it, on Metal2 and Metal4, so that its 194 nets come down the lane to
+# the logic and none crosses u_log1 (global route overflowed by 2,064 over
+# u_log1 with the pins above it, and by 2,554 with a 60 um lane).
+set beam_x0 [expr {$region_width - $log_lane - $halo_side + 5.0}]
+set beam_x1 [expr {$region_width + $channel}]
+set_io_pin_constraint -pin_names $beam_pins -region top:$beam_x0-$beam_x1
 set adc_x0 1e9
 set adc_x1 0
 foreach mterm [$chan_master getMTerms] {
@@ -220,7 +230,7 @@ foreach entry $partitions {
 }
 set clk_x [expr {round($die_width / 2 / 0.48) * 0.48}]
 place_pin -pin_name clk -layer Metal2 -location [list $clk_x 0.5] -pin_size {0.2 1.0}
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 0.96
 
 # FIGURES
 set macro_area 0.0

@@ -71,7 +71,10 @@ puts "partition antennas: $diodes diodes"
 # the logs (route_common.tcl).
 set_top_route_adjustments
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+# Run top-route-11 left 71 overflows over u_log1 (66 on Metal4), on nets of
+# the beam stream's port buffers placed in the two rows north of u_log1; they
+# go on to detailed routing, which judges them (the report lists them).
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose -allow_congestion
 puts "global route in [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_tree
@@ -89,7 +92,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 hold_repair
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt -allow_congestion
 puts "global route and repair in [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS

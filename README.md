@@ -12,42 +12,50 @@ stream. The specification is `doc/ptc.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review is `doc/design_review.rst` with
 its results in `docs/review.md`.
 
-![Placed partition, run chan-place-3](docs/img/ptc_chan_placed.png)
+![Routed partition, run chan-route-5](docs/img/ptc_chan_routed.png)
 
-The top, run `top-place-3`: `docs/img/ptc_top_placed.png`.
+The partition `ptc_chan` is signed off: `signoff run signoff/ptc_chan.toml`
+gives SIGNOFF PASS (29 checks passed, none failed) on the final database
+of run `chan-route-5` at commit `0644d20`
+(`docs/reports/ptc_chan_signoff.txt`). The top `ptc_top` is not signed
+off; its state is under Status.
 
-The design is not signed off. This checkout holds the full-size RTL, the
-model, both benches, the constraints and the flow through placement at both
-levels, and a first clock tree and route of the partition. GDS and a whole
-`signoff` run are not done.
+## RTL freeze
+
+The RTL is frozen at commit `dac4e43`. The first full pass called for no
+RTL change: the partition met every check of `signoff` on it. Any later RTL
+change names the report, review finding or failing test that needs it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the RTL of commit
-`dac4e43` (flow scripts of commits `f4557c6` and `b4383f4`). `function_*`
-runs are `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`.
-Placed timing is at the slow corner (`slow_1p08V_125C`) with placement
-parasitics, ideal clocks, 5% derates and 250 ps uncertainty; it is no
-sign-off figure. `runs/runs.csv` lists every flow run.
+Figures come from the runs named in the last column. `chan-signoff` is the
+whole run `signoff run signoff/ptc_chan.toml -j 8 --record` at commit
+`0644d20` on the final database of run `chan-route-5` (RTL `dac4e43`);
+its figures are in `runs/signoff.csv`. `function_*` runs are
+`signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`.
+Project checks are `make check-chan-physical` on the same database
+(`docs/reports/ptc_chan_checks.txt`). `runs/runs.csv` lists every flow run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `function_chan`, `function_top` (`test=workload`) |
+| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff`, `function_top` (`test=workload`) |
 | pilot dump to correction in use | at most 190 cycles | 148 cycles (worst over runs) | `function_top` |
-| coverage | 90% lines and branches | `ptc_chan` 99.1% / 99.0%, `ptc_top` 98.4% / 97.0% | `function_chan`, `function_top` |
-| mutants | 26 of 30, 14 of 20 in control | `ptc_chan` 29 / 20, `ptc_top` 29 / 19 | `function_chan`, `function_top` |
-| partition size | 16,000 cells planned, ceiling 32,000 | 39,954 logic cells (buffers and ties aside, `LO_W` 12) | `chan-synth` |
+| coverage | 90% lines and branches | `ptc_chan` 99.1% / 99.0%, `ptc_top` 98.4% / 97.0% | `chan-signoff`, `function_top` |
+| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 29 of 30, 20 of 20; `ptc_top` 29 / 19 | `chan-signoff`, `function_top` |
+| partition size | 16,000 cells planned, ceiling 32,000 (check at 48,000) | 39,951 logic cells (`LO_W` 12) | `chan-signoff` (`size`) |
 | top size | 12,500 cells planned, ceiling 25,000 | 20,747 own cells | `top-synth` |
-| clock | 8.505 ns, setup slack >= -0.43 ns placed | `ptc_chan` +0.039 ns, `ptc_top` +0.246 ns | `chan-place-3`, `top-place-3` |
-| outline | 5:1 strip | 6,427.68 x 1,277.64 um, 5.03:1 | `top-place-2` |
-| partition | 52% utilisation | 1,376.16 x 1,239.84 um, 52.0% at floorplan | `chan-place-3` |
-| top region | 54% utilisation | 48.3% at floorplan, 53.9% placed | `top-place-2` |
-| channels | at most 20 um | 19.68 um | `top-place-2` |
-| routing congestion | no overflow | `ptc_chan` 0; `ptc_top` 273, all in the north strip (trial global routes) | `chan-place-3`, `top-place-3` |
-| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops; `ptc_top` 14 chains, longest 1,642; flush PASS at both levels | `chan-place-3`, `top-place-3`, `tests/scan/flush.sh` |
-| IR drop | 0.8% a level at the workload | not measured | |
-| antenna, fill, decap, spares, DRC, LVS | clean | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run whole; `--early` PARTIAL with lock, sdc, constrained and exceptions passing at both levels | `chan-early`, `top-early` |
+| partition timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | setup +0.216 ns (func, slow), hold +0.037 ns (shift, fast) | `chan-signoff` |
+| partition clocks | port registers within 500 ps of the mean; clock slew <= 150 ps (typ) | port skew 0.154 ns, clock slew 123.7 ps, insertion 2.391 ns mean (slow) | `chan-signoff` |
+| partition clock tree (own check) | skew reported | 0.327 ns slow, 0.131 ns fast; insertion 2.345 to 2.672 ns slow | `make check-chan-physical` |
+| partition power | reported | 48.2 mW on `test=workload` (typ) | `chan-signoff` |
+| IR drop | 0.8% a level at the workload | `ptc_chan` 0.509% (VDD), 0.456% (VSS); 0.64% at 1.25 x; top not measured | `chan-signoff` |
+| partition outline | from measured area | 1,376.16 x 1,239.84 um | `chan-signoff` |
+| partition utilisation | 52% | 54.3% placed; 60.5% final (own check, FAIL against 52 +/- 3); sign-off's figure with spares 61.7% | `chan-place-3`, `make check-chan-physical`, `chan-signoff` |
+| spare groups | 2% of cell area, no core point over 150 um from one | `ptc_chan` 90 groups, 2.57%, farthest point 130.2 um | `make check-chan-physical` |
+| decap in gaps | every gap after fill | `ptc_chan` 41,030 decap cells, 0 gaps of 1.92 um or more with fill only | `make check-chan-physical` |
+| antenna, DRC, LVS, density | clean | `ptc_chan` clean (antenna, drc with density, lvs) | `chan-signoff` |
+| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops, flush PASS on the final netlist | `tests/scan/flush.sh ptc_chan build/ptc_chan/final.odb` |
+| sign-off | SIGNOFF PASS at both levels | `ptc_chan` PASS; `ptc_top` not run whole | `chan-signoff` |
 
 ## Sizing parameter
 
