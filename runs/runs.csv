@@ -20,3 +20,8 @@ top-route-6,ptc_top,dac4e43,5_1_global_route (overflow),-1.407 (after the tree; 
 top-route-7,ptc_top,dac4e43,5_2_detail_route (stopped at iteration 10),-0.135 (global route),-1.795,-0.123 (global route; u_log0 A_DIN),0,1106 (router; 788 on TopMetal1 over u_log1),,60 um routing lane east of the logs; die 6487.68 x 1296.54 um; top utilisation 47.1%; 0 antenna nets at global route
 top-route-8,ptc_top,dac4e43,5_1_global_route (stopped in repair),-3.403 (global route before repair),-56.479,-1.354 (before repair),0,,,no Metal2 Metal4 TopMetal1 capacity over the logs; clock branches to the log band detour; skew 1.786 ns slow
 chan-signoff,ptc_chan,dac4e43,signoff run (whole; commit 0644d20),+0.216 (func slow),0.000,+0.037 (shift fast),0,0 (router; drc and lvs clean),807758 (cell area with spares),SIGNOFF PASS; 29 checks passed; power 48.2 mW; IR 0.509%
+top-route-9,ptc_top,dac4e43,5_1_global_route (overflow),,,,2064 (over u_log1; beam nets),,,u_log1 at the north edge; spares 132 groups; decap first; beam pins above the top region
+top-route-10,ptc_top,dac4e43,5_1_global_route (overflow),,,,2554 (over u_log1; Metal4),,,beam pins over the 60 um lane
+top-route-11,ptc_top,dac4e43,5_1_global_route (overflow),-0.765 (before repair),-21.620,-0.191 (before repair),71 (66 on Metal4),,,lane 150 um; die 6577.92 x 1296.54 um
+top-route-12,ptc_top,dac4e43,5_1_global_route (stopped; GRT-0232 in the incremental route),,,,71,,,global route allowed to keep its overflows
+top-route-13,ptc_top,dac4e43,5_1_global_route (stopped; GRT-0232 in antenna repair),,,,,,,full global route after repair

@@ -84,19 +84,23 @@ write_paths $reports 5_1_before_repair
 # TIMING REPAIR
 # Slew and capacitance with 20% margin and the test controls free, setup at
 # the slow corner on the functional paths, then hold; the routes follow the
-# moved and added cells.
-global_route -start_incremental
+# moved and added cells. The incremental route stopped on the last overflows
+# over u_log1 (GRT-0232), so the design is routed globally again after repair.
+# Setup keeps 0.3 ns of margin for sign-off's corner scaling of the extracted
+# capacitance (1.12 at the slow corner).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 hold_repair
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt -allow_congestion
+global_route -congestion_report_file $reports/5_1_congestion_repair.rpt -allow_congestion
 puts "global route and repair in [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Antenna repair routes incrementally, which the last overflows over u_log1
+# stop (GRT-0232, run top-route-13); the diodes go in after detailed routing
+# (5_2_detail_route.tcl).
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 puts "global route, repair and antennas in [expr {[clock seconds] - $start}] s"
