@@ -159,10 +159,22 @@ foreach fill [$block getFills] {
 
 # CELL AND MACRO SHAPES
 # Each master's routing-layer boxes once, then placed by its instances' orientation.
+# A hardened partition (FILL_KEEPOUT_MASTER) is left out with its area: its
+# abstract blocks whole layers, its own run judged its density, and the kit's
+# deck judges the merged GDS.
+set partition_master ""
+set partition_area 0.0
+if {[info exists ::env(FILL_KEEPOUT_MASTER)] && $::env(FILL_KEEPOUT_MASTER) ne ""} {
+  set partition_master [lindex $::env(FILL_KEEPOUT_MASTER) 1]
+}
 set master_boxes [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
+  if {$name eq $partition_master} {
+    set partition_area [expr {$partition_area + double([$master getWidth]) * [$master getHeight]}]
+    continue
+  }
   if {![dict exists $master_boxes $name]} {
     set boxes [$master getObstructions]
     foreach mterm [$master getMTerms] {
@@ -200,7 +212,7 @@ foreach inst [$block getInsts] {
 # Kit limits in %: global minimum, global maximum.
 set limits {Metal1 {35 60} Metal2 {35 60} Metal3 {35 60} Metal4 {35 60} Metal5 {35 60} TopMetal1 {25 70} TopMetal2 {25 70}}
 set die [$block getDieArea]
-set die_area [expr {double([$die dx]) * [$die dy]}]
+set die_area [expr {double([$die dx]) * [$die dy] - $partition_area}]
 set failures 0
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} continue

@@ -33,6 +33,12 @@ puts "detailed route in [expr {[clock seconds] - $start}] s"
 # ANTENNAS ON THE ROUTED WIRES
 # Diodes go in where fill is taken out; the router then connects them. Up to
 # three rounds, until none is left.
+# Repair is over: the spare groups' tie nets may take diodes too (a diode on
+# the dont_touch net spare_86_tie_0 stopped the repair, ODB-0373, run
+# top-route-14).
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
 set round 0
 while {[check_antennas -report_file $reports/5_2_antennas_$round.rpt] > 0 && $round < 3} {
   incr round
