@@ -25,3 +25,5 @@ top-route-10,ptc_top,dac4e43,5_1_global_route (overflow),,,,2554 (over u_log1; M
 top-route-11,ptc_top,dac4e43,5_1_global_route (overflow),-0.765 (before repair),-21.620,-0.191 (before repair),71 (66 on Metal4),,,lane 150 um; die 6577.92 x 1296.54 um
 top-route-12,ptc_top,dac4e43,5_1_global_route (stopped; GRT-0232 in the incremental route),,,,71,,,global route allowed to keep its overflows
 top-route-13,ptc_top,dac4e43,5_1_global_route (stopped; GRT-0232 in antenna repair),,,,,,,full global route after repair
+top-route-14,ptc_top,dac4e43,5_2_detail_route (stopped in the antenna round; ODB-0373),,,,71 (global route),0 (router),,diode on a dont_touch spare tie net
+top-route-15,ptc_top,dac4e43,5_2_detail_route (routed; extracted),+0.045 (flow extraction),,-0.087 (flow extraction),71 (global route; left to detailed routing),0 (router; 0 antenna nets),,44611 decap cells; final stages and top-signoff on this database

@@ -34,3 +34,16 @@ diodes to the rounds after detailed routing.
 
 Before repair at global route, run 11 read -0.765 ns of setup and
 -0.191 ns of hold at the flow's estimates.
+
+Run 14 routed in detail with 0 violations, and its first antenna round
+stopped: ``repair_antennas`` put a diode on a spare group's tie net, which
+was dont_touch (``ODB-0373``), and left diodes overlapping cells
+(``DPL-0033``). Run 15 releases the spare tie nets from dont_touch after
+repair, before the antenna rounds.
+
+Run ``top-route-15``: detailed routing ended with 0 violations, two antenna
+rounds left 0 antenna nets, with 44,611 decap and 15,035 fill cells. The
+flow's own extraction read +0.045 ns of setup and -0.087 ns of hold. The
+final stages (``make ptc_top-final``) filled it and streamed its GDS with the
+partition's. Its whole sign-off run is ``top-signoff``
+(``docs/reports/ptc_top_signoff.txt``).

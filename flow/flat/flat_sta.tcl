@@ -60,9 +60,16 @@ set unannotated 0
 foreach line [lrange $annotation 1 end] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
+  # A driver is a pin or an input port.
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { puts "FAIL flat_sta: unannotated driver $name not found"; exit 1 }
-  set net [get_nets -quiet -of_objects $pin]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "FAIL flat_sta: unannotated driver $name not found"
+    exit 1
+  }
   if {$net eq ""} continue
   if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
   incr unannotated
@@ -78,10 +85,13 @@ read_sdc [need flow/ptc_top/$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # FIGURES
+# The worst slack over all path groups (one path a group).
 proc slack_of {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1]
   if {![llength $paths]} { return "none" }
-  return [format "%.3f" [get_property [lindex $paths 0] slack]]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+  return [format "%.3f" $worst]
 }
 set boundary {}
 foreach name $partitions { lappend boundary {*}[get_pins $name/*] }

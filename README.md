@@ -31,7 +31,9 @@ change names the report, review finding or failing test that needs it.
 Figures come from the runs named in the last column. `chan-signoff` is the
 whole run `signoff run signoff/ptc_chan.toml -j 8 --record` at commit
 `0644d20` on the final database of run `chan-route-5` (RTL `dac4e43`);
-its figures are in `runs/signoff.csv`. `function_*` runs are
+its figures are in `runs/signoff.csv`. `top-signoff` is the whole run
+`signoff run signoff/ptc_top.toml -j 12 --record` on the final database of
+run `top-route-15` (`docs/reports/ptc_top_signoff.txt`). `function_*` runs are
 `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`.
 Project checks are `make check-chan-physical` on the same database
 (`docs/reports/ptc_chan_checks.txt`). `runs/runs.csv` lists every flow run.
@@ -48,14 +50,18 @@ Project checks are `make check-chan-physical` on the same database
 | partition clocks | port registers within 500 ps of the mean; clock slew <= 150 ps (typ) | port skew 0.154 ns, clock slew 123.7 ps, insertion 2.391 ns mean (slow) | `chan-signoff` |
 | partition clock tree (own check) | skew reported | 0.327 ns slow, 0.131 ns fast; insertion 2.345 to 2.672 ns slow | `make check-chan-physical` |
 | partition power | reported | 48.2 mW on `test=workload` (typ) | `chan-signoff` |
-| IR drop | 0.8% a level at the workload | `ptc_chan` 0.509% (VDD), 0.456% (VSS); 0.64% at 1.25 x; top not measured | `chan-signoff` |
+| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.509% (VDD), 0.456% (VSS); `ptc_top` 0.77% (VDD), 0.76% (VSS); sum at 1.25 x 1.60% | `chan-signoff`, `top-signoff` |
 | partition outline | from measured area | 1,376.16 x 1,239.84 um | `chan-signoff` |
 | partition utilisation | 52% | 54.3% placed; 60.5% final (own check, FAIL against 52 +/- 3); sign-off's figure with spares 61.7% | `chan-place-3`, `make check-chan-physical`, `chan-signoff` |
 | spare groups | 2% of cell area, no core point over 150 um from one | `ptc_chan` 90 groups, 2.57%, farthest point 130.2 um | `make check-chan-physical` |
 | decap in gaps | every gap after fill | `ptc_chan` 41,030 decap cells, 0 gaps of 1.92 um or more with fill only | `make check-chan-physical` |
 | antenna, DRC, LVS, density | clean | `ptc_chan` clean (antenna, drc with density, lvs) | `chan-signoff` |
 | scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops, flush PASS on the final netlist | `tests/scan/flush.sh ptc_chan build/ptc_chan/final.odb` |
-| sign-off | SIGNOFF PASS at both levels | `ptc_chan` PASS; `ptc_top` not run whole | `chan-signoff` |
+| top timing | setup and hold >= 0 | setup -0.005 ns (func, slow), output setup -0.441 ns, hold -0.060 ns (func), removal -0.492 ns (shift) | `top-signoff` |
+| top clock tree (own check) | skew reported | `clk` 0.289 ns slow, 0.137 ns fast; `aclk` 0.010 ns; latency to the partitions' `clk` pins 1.849 to 1.990 ns slow | `make check-top-physical` |
+| top spares, decap | as the partition | 134 groups, farthest core point 136.95 um; 44,570 decap cells, no gap with fill only | `make check-top-physical` |
+| top congestion | no overflow | 71 overflows over `u_log1` left to detailed routing, which ended with 0 violations | `top-route-15` |
+| sign-off | SIGNOFF PASS at both levels | `ptc_chan` PASS; `ptc_top` FAIL, failing items in `signoff/pending` | `chan-signoff`, `top-signoff` |
 
 ## Sizing parameter
 
@@ -76,46 +82,92 @@ the count.
 Closed:
 
 - Specification (`doc/ptc.rst`), interface (`doc/interface.rst`) and review
-  table (`doc/design_review.rst`, results in `docs/review.md`), including the
-  two cases of the second review (restart at the LO wrap, the drift log's
-  holding register).
-- Full-size RTL of both levels, with all 14 SRAMs behind `ptc_sram` and the
-  clock gates behind `ptc_clock_gate`.
+  table (`doc/design_review.rst`, results in `docs/review.md`).
+- Full-size RTL of both levels, frozen at `dac4e43`, with all 14 SRAMs
+  behind `ptc_sram` and the clock gates behind `ptc_clock_gate`.
 - The bit-accurate model with its pytest suite, generated vectors, and both
   benches: 9 runs at the partition and 11 at the top, all passing, with
   coverage and mutants above the bars.
-- Constraints of both modes at both levels, and both flows through placement
-  with placed timing inside the goal.
+- The partition `ptc_chan`, from synthesis to a filled GDS: full scan (12
+  chains, flush PASS on the final netlist), 90 spare groups, clock tree,
+  route, decap in every gap, metal fill in the database and Activ and
+  GatPoly fill in the GDS, and a whole `signoff` run with SIGNOFF PASS
+  (`chan-signoff`). Its views for the top (LEF, Liberty at slow, typical
+  and fast, each written in its own session, and GDS) come from that final
+  database (`make chan-views ptc_chan-final`).
+- Project checks, each seen to fail on a bad input
+  (`tests/flow/checks_fail.sh`, `tests/flow/density_no_fill.sh`,
+  `tests/scan/break_chain.sh`, `tests/flow/flat_sta_fail.sh`): utilisation,
+  spare coverage, decap in gaps, floorplan widths and aspect, clock tree,
+  density, scan flush, flat timing.
 
 Open, each with its reason:
 
+- The top `ptc_top` is routed and filled (run `top-route-15`, commit
+  `12c8da5` and later flow commits, database `build/ptc_top/final.odb`),
+  but not signed off. Its whole `signoff` run (`top-signoff`, `signoff run
+  signoff/ptc_top.toml -j 12 --record`, started at commit `c4ef2fd` plus the
+  fill-stage change of the next commit) fails these checks, each a row of
+  `signoff/pending` with its reason (excerpt: `docs/reports/ptc_top_signoff.txt`):
+  - `structure` and `constrained`: 10 lockup latches that the top's
+    clock-tree stage moved have `GATE_N` open. The zero-delay scan flush
+    (`tests/scan/flush.sh ptc_top`) passes, since an open gate reads 0
+    there, so it does not catch this.
+  - `slack`: setup -0.005 ns (a scan return at func), output setup
+    -0.441 ns (three `beam_tdata` ports), hold -0.060 ns at `u_log0`
+    `A_DIN`, hold -0.013 ns at shift, and removal -0.492 ns at shift from
+    `rst_n` to the `aclk` reset synchroniser.
+  - `electrical`: the beam stream's output buffers drive up to 464 fF over
+    the lane to the north-edge pins (limit 300 fF).
+  - `equiv` and `rtl`: `u_chan0`'s scan inputs differ from the synthesised
+    ties; `rtl` finds 334 registers of `u_corr` unmatched, where synthesis
+    merged 29 equal registers. The bench passes on the final netlist
+    (`gatesim`).
+  - `routing`: metal fill over 9 pins of unread AXI inputs on the west edge.
+  - Checks still running at this commit: see the excerpt.
+- Top floorplan. `u_log1` moved to the north edge and the top region
+  gained a 150 um routing lane east of the logs, which the beam stream and
+  the north strip's nets use (`runs/top-route-9.rst`). The die is now
+  6,577.92 x 1,296.54 um, aspect 5.07. The own floorplan check fails: it
+  reads the lane as a 169.92 um channel between the top region and
+  `u_chan0` (limit 20 um between partitions). Top utilisation is 49.1%
+  against 54% (own check FAIL).
+- Flat timing (`make flat-sta`, `flow/flat/flat_sta.tcl`: sta on both
+  levels' final netlists, the partitions' parasitics read with
+  `read_spef -path` for each instance) fails where the top fails. Worst
+  setup / hold over the whole design: func slow -0.006 / -0.060 ns, func
+  fast +2.049 / -0.064 ns, shift slow +15.771 / -0.099 ns, shift fast
+  +17.796 / -0.051 ns. On paths across a partition's edge: func slow
+  +0.023 / +0.309 ns, func fast +2.049 / +0.058 ns, shift slow +15.771 /
+  +0.309 ns, shift fast +17.796 / +0.058 ns. The hierarchical run
+  (`top-signoff`) reads -0.005 / -0.060 ns at func slow and -0.013 ns of
+  hold at shift slow (`docs/reports/flat_sta.txt`).
+- `lvs` at the top: the fill over the unread AXI pins joins them in pairs,
+  and VDD meets VSS at one cell (`_18166_`); not diagnosed in this pass.
+- IR: the top drops by 0.77% (VDD) and 0.76% (VSS) at the workload (limit 0.8%, `top-signoff`); with the
+  partition's 0.509% the sum at 1.25 x is 1.60% (limit 2.0%).
+
+- Partition utilisation. The own check reads 60.5% on the final database
+  against 52% +/- 3 points (54.3% placed). The clock tree (2,155 buffers),
+  hold repair (about 500 delay cells, most on the SRAM data inputs, whose
+  hold time is 0.98 ns) and the spare groups add the difference. The
+  outline was kept, since the top's floorplan follows it.
 - Size. The plan's 16,000 cells a partition and 12,500 at the top were
-  estimates. Synthesis gives 39,954 and 20,747. `LO_W` = 12 is the setting
-  nearest 16,000; across 12..18 the partition moves by about 4,000 cells
-  (`runs/chan-size.rst`). The complex multiplier and the averager now share
-  one datapath each, which brought the partition under the size check's
-  ceiling (48,000). That change of the plan has had no second review.
-- Whole design about 181,000 cells against about 76,500 planned, so the die
-  is 6.43 mm long against the plan's 5.59 mm.
-- Congestion at the top. With the scan chains stitched, the trial global
-  route of the placed top overflows by 273 in the 18.9 um north strip, which
-  carries the twelve scan returns, the global controls and the supply bus.
-- Scan timing. The flush test checks the chains' connections with zero
-  delay. Shift-mode hold across gated clock trees without lockups is
-  judged only after clock-tree synthesis.
-- Timing after a trial global route reads -0.433 ns in the partition (the
-  tone-0 mixer products placed across `u_lo_cos` from their drivers, and the
-  averager's difference).
-- The partition has been through two runs of clock tree and route
-  (`runs/chan-route-1.rst`, `make chan-cts chan-groute chan-droute`). Run
-  `chan-route-2` gives, extracted, setup +0.157 ns at the slow corner and
-  hold +0.021 ns at the fast corner, no overflow, no router violations and
-  no antenna nets, but a clock skew of 0.51 ns at the slow corner (against
-  300 ps of `signoff`'s window at port registers). These are the flow's own
-  figures, not a `signoff` run. Picture: `docs/img/ptc_chan_routed.png`.
-- Spare groups, metal and active fill, GDS, IR, DRC, LVS, the top's clock
-  tree and routing, and a whole `signoff` run at either level are not done
-  (first full pass).
+  estimates. Synthesis gives 39,951 and 20,747. `LO_W` = 12 is the setting
+  nearest 16,000 (`runs/chan-size.rst`). The complex multiplier and the
+  averager share one datapath each, which brought the partition under the
+  size check's ceiling (48,000). That change of the plan has had no second
+  review.
+- The partition's ECO stage (`flow/ptc_chan/5_3_eco.tcl`) is not used: its
+  incremental route stopped on stale wires (DRT-1010), and with every wire
+  routed again it lost 1.1 ns of setup (`runs/chan-route-3.rst`).
+- The partition's TopMetal2 is fill only, kept 55 um clear of its north
+  edge, where the top's supply bus crosses its pins; the abstract leaves
+  TopMetal2 out.
+- Skew. The partition's tree spreads 0.327 ns at the slow corner (0.131 ns
+  fast); the spread comes from the FIR's gated branches. `signoff` passes
+  its port-register window (0.154 ns against 0.5 ns). No skew target is
+  stated; the own check uses 0.5 ns.
 - Weaknesses that the benches show: three surviving mutants. At the
   partition, `ptc_fir.sv:285` lies in the FIR output saturation, which
   `LO_W` = 12 can't reach (the output stays within 2^22). At the top, two in
@@ -127,6 +179,8 @@ Open, each with its reason:
 - The model and the partition bench take the specification's cycle
   relations as given; the top bench accepts 1 to 6 cycles for a control
   write to reach the partitions.
+- `make -n` lists every stage as due: the content-hash stamps are rewritten
+  only when a stage runs.
 
 ## Use
 
@@ -146,10 +200,23 @@ Other targets:
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make function-chan`, `make function-top` | bench, coverage and mutants of one level |
 | `make chan-place`, `make chan-report` | the partition through placement and its placed report |
-| `make chan-views` | the partition's LEF and Liberty views from its placed database |
+| `make chan-views` | the partition's LEF and Liberty views from its final database, one session a corner |
+| `make ptc_chan-final`, `make ptc_chan-density` | the partition's fill, final database, GDS and the kit's density deck |
+| `make check-chan-physical`, `make check-top-physical` | the project's physical checks on a final database |
 | `make chan-cts`, `make chan-groute`, `make chan-droute` | the partition's clock tree, global route and detailed route |
+| `make top-cts`, `make top-groute`, `make top-droute`, `make ptc_top-final` | the top's clock tree, routes, fill and GDS |
+| `make flat-sta` | flat timing over both levels' sign-off netlists and parasitics |
 | `make top-place`, `make top-report` | the top through placement and its placed report |
 | `make chan-early`, `make top-early` | `signoff run --early` on each level |
+
+Every result rebuilds from the committed files, in this order (threads are
+pinned, so runs repeat):
+
+    make chan-views ptc_chan-final          # partition: synthesis to final database, views, GDS
+    signoff run signoff/ptc_chan.toml       # partition sign-off (build/signoff/ptc_chan)
+    make top-droute ptc_top-final           # top: synthesis to final database and GDS
+    signoff run signoff/ptc_top.toml        # top sign-off (build/signoff/ptc_top)
+    make flat-sta                           # flat timing over both runs' outputs
 
 `build/` holds every built file and can be removed at any time.
 
