@@ -65,6 +65,25 @@ case $level in
     ;;
 esac
 
+# OPEN CLOCK PINS
+# Verilator reads an open latch gate as 0, which keeps an active-low lockup
+# transparent, so the shift passes with the gate open. Every scan flop needs
+# its CLK and every lockup latch its GATE_N connected.
+open_clocks() {
+  awk '/^ *sg13g2_(sdfrbp|dllrq)/ { cell = $1; name = $2; text = "" }
+       cell != "" { text = text $0 }
+       cell != "" && /\);/ {
+         pin = (cell ~ /dllrq/) ? ".GATE_N(" : ".CLK("
+         if (index(text, pin) == 0 && name !~ /^\\?spare_/) print name
+         cell = "" }' "$@"
+}
+open=$(open_clocks $sources)
+if [ -n "$open" ]; then
+  echo "flush: clock pins open on $(echo "$open" | wc -l) scan flops or lockup latches: $(echo $open | cut -c1-200)"
+  echo FAIL
+  exit 1
+fi
+
 # BUILD AND RUN
 verilator --binary --timing -O1 -j "$threads" --top-module $bench -Mdir "$work/obj" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN -Wno-COMBDLY -Wno-LATCH \

@@ -56,7 +56,7 @@ Project checks are `make check-chan-physical` on the same database
 | spare groups | 2% of cell area, no core point over 150 um from one | `ptc_chan` 90 groups, 2.57%, farthest point 130.2 um | `make check-chan-physical` |
 | decap in gaps | every gap after fill | `ptc_chan` 41,030 decap cells, 0 gaps of 1.92 um or more with fill only | `make check-chan-physical` |
 | antenna, DRC, LVS, density | clean | `ptc_chan` clean (antenna, drc with density, lvs) | `chan-signoff` |
-| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops, flush PASS on the final netlist | `tests/scan/flush.sh ptc_chan build/ptc_chan/final.odb` |
+| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops, flush PASS on the final netlist; `ptc_top` 14 chains, flush FAIL on the final netlist (10 lockup gates open) | `tests/scan/flush.sh` on `build/ptc_chan/final.odb` and `build/ptc_top/final.odb` |
 | top timing | setup and hold >= 0 | setup -0.005 ns (func, slow), output setup -0.441 ns, hold -0.060 ns (func), removal -0.492 ns (shift) | `top-signoff` |
 | top clock tree (own check) | skew reported | `clk` 0.289 ns slow, 0.137 ns fast; `aclk` 0.010 ns; latency to the partitions' `clk` pins 1.849 to 1.990 ns slow | `make check-top-physical` |
 | top spares, decap | as the partition | 134 groups, farthest core point 136.95 um; 44,570 decap cells, no gap with fill only | `make check-top-physical` |
@@ -110,9 +110,12 @@ Open, each with its reason:
   fill-stage change of the next commit) fails these checks, each a row of
   `signoff/pending` with its reason (excerpt: `docs/reports/ptc_top_signoff.txt`):
   - `structure` and `constrained`: 10 lockup latches that the top's
-    clock-tree stage moved have `GATE_N` open. The zero-delay scan flush
-    (`tests/scan/flush.sh ptc_top`) passes, since an open gate reads 0
-    there, so it does not catch this.
+    clock-tree stage (`flow/ptc_top/4_1_cts.tcl`, LOCKUPS) moved have
+    `GATE_N` open. The zero-delay scan flush had passed on this netlist,
+    since Verilator reads an open gate as 0; `tests/scan/flush.sh` now
+    checks every scan flop's `CLK` and every lockup's `GATE_N` first, and
+    fails on the top's final netlist (a listed miss); it passes on the
+    partition's.
   - `slack`: setup -0.005 ns (a scan return at func), output setup
     -0.441 ns (three `beam_tdata` ports), hold -0.060 ns at `u_log0`
     `A_DIN`, hold -0.013 ns at shift, and removal -0.492 ns at shift from
