@@ -227,7 +227,8 @@ pinned, so runs repeat):
 
 - `signoff` 1.6d, the project's sign-off command.
 - OpenROAD 26Q2 and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ihp-sg13g2 platform.
-- Yosys 0.69 with `read_slang`, Verilator 5.046.
+- Yosys 0.69 with `read_slang`, Verilator 5.046, OpenSTA 3.1.0 (`sta`, flat timing).
+- KLayout 0.30 with its Python module (`$PYTHON_EXE`), for the GDS stream, front-end fill and the kit's density deck.
 - The IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2` (standard cells and SRAM macros).
 - Python 3.11 with NumPy and pytest.
 
