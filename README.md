@@ -17,8 +17,10 @@ its results in `docs/review.md`.
 The partition `ptc_chan` is signed off: `signoff run signoff/ptc_chan.toml`
 gives SIGNOFF PASS (29 checks passed, none failed) on the final database
 of run `chan-route-5` at commit `0644d20`
-(`docs/reports/ptc_chan_signoff.txt`). The top `ptc_top` is not signed
-off; its state is under Status.
+(`docs/reports/ptc_chan_signoff.txt`). The top `ptc_top` is routed and
+filled (run `top-route-15`, `docs/img/ptc_top_routed.png`) but not signed
+off; its state is under Status. Global-route congestion maps:
+`docs/img/ptc_chan_congestion.png`, `docs/img/ptc_top_congestion.png`.
 
 ## RTL freeze
 
