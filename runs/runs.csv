@@ -27,3 +27,4 @@ top-route-12,ptc_top,dac4e43,5_1_global_route (stopped; GRT-0232 in the incremen
 top-route-13,ptc_top,dac4e43,5_1_global_route (stopped; GRT-0232 in antenna repair),,,,,,,full global route after repair
 top-route-14,ptc_top,dac4e43,5_2_detail_route (stopped in the antenna round; ODB-0373),,,,71 (global route),0 (router),,diode on a dont_touch spare tie net
 top-route-15,ptc_top,dac4e43,5_2_detail_route (routed; extracted),+0.045 (flow extraction),,-0.087 (flow extraction),71 (global route; left to detailed routing),0 (router; 0 antenna nets),,44611 decap cells; final stages and top-signoff on this database
+top-signoff,ptc_top,dac4e43,signoff run (whole; commit c4ef2fd),-0.441 (output setup; func slow),,-0.492 (removal; shift slow),71 (global route),5 (drc M3Fil.c; router 0),541270 (cell area without partitions),SIGNOFF FAIL; 21 passed; failed equiv rtl structure routing drc lvs slack electrical constrained; power 231.1 mW; IR 0.773%; levels PASS

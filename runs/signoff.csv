@@ -12,3 +12,21 @@ ptc_chan,setup_slack_ns,0.216341
 ptc_chan,synth_cells,42368
 ptc_chan,timed_endpoints,18525
 ptc_chan,wire_length_um,2.17036e+06
+ptc_top,bench_correction_latency_cycles,148
+ptc_top,bench_cycles,28968
+ptc_top,bench_samples_per_cycle,1
+ptc_top,bench_steady_from_ns,109472
+ptc_top,bench_steady_to_ns,213560
+ptc_top,cell_area_um2,541270
+ptc_top,core_area_um2,8.47881e+06
+ptc_top,die_area_um2,8.52854e+06
+ptc_top,excepted_endpoints,8
+ptc_top,exceptions,6
+ptc_top,hold_slack_ns,-0.492244
+ptc_top,max_delays_ns,8.5
+ptc_top,period_ns,8.505
+ptc_top,power_mw,231.147
+ptc_top,setup_slack_ns,-0.441451
+ptc_top,synth_cells,22125
+ptc_top,timed_endpoints,18378
+ptc_top,wire_length_um,1.65666e+06

@@ -51,7 +51,7 @@ Project checks are `make check-chan-physical` on the same database
 | partition timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | setup +0.216 ns (func, slow), hold +0.037 ns (shift, fast) | `chan-signoff` |
 | partition clocks | port registers within 500 ps of the mean; clock slew <= 150 ps (typ) | port skew 0.154 ns, clock slew 123.7 ps, insertion 2.391 ns mean (slow) | `chan-signoff` |
 | partition clock tree (own check) | skew reported | 0.327 ns slow, 0.131 ns fast; insertion 2.345 to 2.672 ns slow | `make check-chan-physical` |
-| partition power | reported | 48.2 mW on `test=workload` (typ) | `chan-signoff` |
+| power | reported | `ptc_chan` 48.2 mW; whole design 231.1 mW (top with four partitions) on `test=workload` (typ) | `chan-signoff`, `top-signoff` |
 | IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.509% (VDD), 0.456% (VSS); `ptc_top` 0.77% (VDD), 0.76% (VSS); sum at 1.25 x 1.60% | `chan-signoff`, `top-signoff` |
 | partition outline | from measured area | 1,376.16 x 1,239.84 um | `chan-signoff` |
 | partition utilisation | 52% | 54.3% placed; 60.5% final (own check, FAIL against 52 +/- 3); sign-off's figure with spares 61.7% | `chan-place-3`, `make check-chan-physical`, `chan-signoff` |
@@ -63,7 +63,7 @@ Project checks are `make check-chan-physical` on the same database
 | top clock tree (own check) | skew reported | `clk` 0.289 ns slow, 0.137 ns fast; `aclk` 0.010 ns; latency to the partitions' `clk` pins 1.849 to 1.990 ns slow | `make check-top-physical` |
 | top spares, decap | as the partition | 134 groups, farthest core point 136.95 um; 44,570 decap cells, no gap with fill only | `make check-top-physical` |
 | top congestion | no overflow | 71 overflows over `u_log1` left to detailed routing, which ended with 0 violations | `top-route-15` |
-| sign-off | SIGNOFF PASS at both levels | `ptc_chan` PASS; `ptc_top` FAIL, failing items in `signoff/pending` | `chan-signoff`, `top-signoff` |
+| sign-off | SIGNOFF PASS at both levels | `ptc_chan` PASS; `ptc_top` FAIL (21 passed; equiv, rtl, structure, routing, drc, lvs, slack, electrical, constrained failed), failing items in `signoff/pending` | `chan-signoff`, `top-signoff` |
 
 ## Sizing parameter
 
@@ -128,8 +128,13 @@ Open, each with its reason:
     ties; `rtl` finds 334 registers of `u_corr` unmatched, where synthesis
     merged 29 equal registers. The bench passes on the final netlist
     (`gatesim`).
-  - `routing`: metal fill over 9 pins of unread AXI inputs on the west edge.
-  - Checks still running at this commit: see the excerpt.
+  - `routing`, `drc` (`M3Fil.c`, 5 markers) and part of `lvs`: metal fill
+    over 9 pins of unread AXI inputs on the west edge.
+  - The verdict is SIGNOFF FAIL, 21 checks passed, among them `levels`
+    (the partition's PASS on the same GDS and RTL), `goals`, `ir`, `power`
+    (231.1 mW), `gatesim`, `mutants`, `clocks` and `crossings`. The `drc`
+    row of `signoff/pending` was added after the run; with it every failing
+    item is on the list.
 - Top floorplan. `u_log1` moved to the north edge and the top region
   gained a 150 um routing lane east of the logs, which the beam stream and
   the north strip's nets use (`runs/top-route-9.rst`). The die is now
