@@ -75,6 +75,20 @@ if {[info exists ::env(FILL_KEEPOUT_MASTER)] && $::env(FILL_KEEPOUT_MASTER) ne "
     lappend boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# Pins whose net has no wire (unread inputs) are no obstruction to the fill:
+# it covered nine AXI input pins at the top (run top-signoff, routing and
+# lvs). Their shapes keep fill 1.0 um away, the widest space_to_non_fill above.
+set pin_space [ord::microns_to_dbu 1.0]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || ($net ne "NULL" && [$net getWire] ne "NULL")} continue
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      lappend boxes [[$pin_box getTechLayer] getName] [list [expr {[$pin_box xMin] - $pin_space}] \
+        [expr {[$pin_box yMin] - $pin_space}] [expr {[$pin_box xMax] + $pin_space}] [expr {[$pin_box yMax] + $pin_space}]]
+    }
+  }
+}
 set kept_out 0
 foreach {layer box} $boxes {
   lassign $box x0 y0 x1 y1

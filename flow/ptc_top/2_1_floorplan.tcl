@@ -71,6 +71,12 @@ set north_strip [expr {floor((40.0 - $rail_margin) / $row_height) * $row_height 
 # overflowed by 2,554 over u_log1, mostly on Metal4. At 150 um it has about
 # 310 tracks on Metal4 and 110 on Metal2.
 set log_lane 150.0
+# The beam stream's 193 port buffers first stood in the two rows north of
+# u_log1, up to 290 um west of their pins, and their wires went round the
+# log: 1,650 um and 464 fF on beam_tdata[79] (run top-route-15). The lane
+# holds cells in its northern 30.24 um (8 rows), about 4,500 um2, beside
+# the pins.
+set beam_pocket [expr {8 * $row_height}]
 set log_x [expr {ceil($halo_side / $site_width) * $site_width}]
 set region_width [expr {ceil(($log_x + $log_width + $halo_side + $log_lane) / $site_width - 0.001) * $site_width}]
 # A strip as wide as a channel east of u_chan3 gives its idle east link pins
@@ -165,8 +171,14 @@ foreach inst [list $log0 $log1] {
     puts [format "ERROR: %s with its halo (%.2f %.2f %.2f %.2f) leaves the top region" [$inst getName] $hx0 $hy0 $hx1 $hy1]
     set fits 0
   }
-  odb::dbBlockage_create $block [dbu [expr {max($hx0, 0)}]] [dbu $hy0] [dbu $hx1] [dbu $hy1]
-  puts [format "%s %s at (%.2f, %.2f), halo box (%.2f %.2f %.2f %.2f)" [$inst getName] [$inst getOrient] $x0 $y0 $hx0 $hy0 $hx1 $hy1]
+  # Beside the north log the lane's blockage stops beam_pocket below the
+  # north edge: the beam stream's port buffers sit there, under their pins.
+  set lane_x [expr {$x1 + $halo_side}]
+  set lane_hy1 [expr {$y1 >= $die_height - $edge_gap - 0.001 ? $die_height - $beam_pocket : $hy1}]
+  odb::dbBlockage_create $block [dbu [expr {max($hx0, 0)}]] [dbu $hy0] [dbu $lane_x] [dbu $hy1]
+  odb::dbBlockage_create $block [dbu $lane_x] [dbu $hy0] [dbu $hx1] [dbu $lane_hy1]
+  puts [format "%s %s at (%.2f, %.2f), halo box (%.2f %.2f %.2f %.2f), lane box to %.2f um" [$inst getName] \
+    [$inst getOrient] $x0 $y0 $hx0 $hy0 $lane_x $hy1 $lane_hy1]
 }
 cut_rows
 

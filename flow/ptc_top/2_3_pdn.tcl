@@ -109,7 +109,11 @@ set pair_width 8.0
 set column_offset [expr {fmod($region_width + ($channel - $pair_width) / 2, $column_pitch)}]
 add_pdn_stripe -grid grid -layer TopMetal1 -width 3.0 -spacing 2.0 -pitch $column_pitch -offset $column_offset \
   -starts_with POWER
-# Stripe offsets count from the core's lower edge.
+# pdngen centres each stripe on the core's lower edge plus its offset, but
+# refuses an offset within a stripe's width of the core's top: given as the
+# lower edge, every line lies half its width south of the figures above
+# (the bus 9.5 um, the strip lines 2.5 um). The taps below go on the lines
+# as built.
 foreach line [concat [lmap {net_name line} $bus_lines {list $net_name {*}$line}] $strip_lines] {
   lassign $line net_name low high
   add_pdn_stripe -grid grid -layer TopMetal2 -nets $net_name -width [expr {$high - $low}] -pitch 100.0 \
@@ -150,7 +154,21 @@ foreach net_name {VDD VSS} {
   if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
   $bterm setIoType INOUT
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
-  lassign [dict get $bus_lines $net_name] line_low line_high
+  # The net's widest TopMetal2 line: its bus. Taps placed from the figures
+  # above reached into the other net's bus (run top-signoff, lvs).
+  set line_low 0.0
+  set line_high 0.0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      if {[um [$box getDY]] > $line_high - $line_low} {
+        set line_low [um [$box yMin]]
+        set line_high [um [$box yMax]]
+      }
+    }
+  }
+  if {$line_high - $line_low < 5.0} { error "no TopMetal2 bus line of $net_name" }
+  dict set bus_lines $net_name [list $line_low $line_high]
   set layer [[ord::get_db_tech] findLayer TopMetal2]
   for {set tap 0} {$tap < 5} {incr tap} {
     set x [expr {round($die_width * (2 * $tap + 1) / 10.0)}]
@@ -164,7 +182,33 @@ dict for {net_name line} $bus_lines {
     [llength [[$block findBTerm $net_name] getBPins]]]
 }
 foreach line $strip_lines {
-  puts [format "TopMetal2 strip line %s: %.2f to %.2f um" {*}$line]
+  puts [format "TopMetal2 strip line %s: %.2f to %.2f um as planned, %.2f um lower as built" {*}$line \
+    [expr {([lindex $line 2] - [lindex $line 1]) / 2.0}]]
+}
+
+# Each tap lies on its own net's TopMetal2 and on no other net's.
+foreach net_name {VDD VSS} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      foreach other {VDD VSS} {
+        set covered 0
+        foreach swire [[$block findNet $other] getSWires] {
+          foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+            if {[$box xMin] >= [$pin_box xMax] || [$box xMax] <= [$pin_box xMin] ||
+                [$box yMin] >= [$pin_box yMax] || [$box yMax] <= [$pin_box yMin]} continue
+            if {$other ne $net_name} {
+              error [format "%s tap at (%.2f, %.2f) um touches %s" $net_name [um [$pin_box xMin]] [um [$pin_box yMin]] $other]
+            }
+            if {[$box yMin] <= [$pin_box yMin] && [$box yMax] >= [$pin_box yMax]} { set covered 1 }
+          }
+        }
+        if {$other eq $net_name && !$covered} {
+          error [format "%s tap at (%.2f, %.2f) um is not on its bus" $net_name [um [$pin_box xMin]] [um [$pin_box yMin]]]
+        }
+      }
+    }
+  }
 }
 
 # TM2.bR

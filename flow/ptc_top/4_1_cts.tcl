@@ -94,6 +94,10 @@ set clk_net [[$block findBTerm clk] getNet]
 # instead of a whole one ahead of it, so they go no further. They take the
 # ungated clock: a gated tree with its flops elsewhere still stretched to
 # them, and the gates are open in shift, their test enable being scan_en.
+# Their GATE_N pins leave the clock while the tree is built and join a leaf
+# of the ungated tree after it, as the SRAMs' clock pins do: the tree builder
+# finds no timing path to a latch gate (CTS-0179) and left ten of them open
+# (run top-signoff, structure).
 set lockup_y [expr {[um [[[lindex $partitions 0] getBBox] yMax]] - 10.0}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
@@ -101,10 +105,8 @@ foreach inst [$block getInsts] {
   if {[um $x] < $region_width} continue
   $inst setLocation [dbu [expr {$region_width - 20.0}]] [dbu $lockup_y]
   set gate_pin [$inst findITerm GATE_N]
-  if {[$gate_pin getNet] ne $clk_net} {
-    $gate_pin disconnect
-    $gate_pin connect $clk_net
-  }
+  $gate_pin disconnect
+  lappend sram_clocks $gate_pin $clk_net
   puts [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] [um $x] [um $y] \
     [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
 }
@@ -249,8 +251,8 @@ proc tree_root {net} {
   }
 }
 
-# Each SRAM clock pin joins the nearest leaf net of the same root that has
-# fewer than 8 loads.
+# Each SRAM clock pin and lockup gate joins the nearest leaf net of the same
+# root that has fewer than 8 loads.
 foreach {iterm net} $sram_clocks {
   set root [tree_root $net]
   lassign [$iterm getAvgXY] - px py
@@ -269,7 +271,17 @@ foreach {iterm net} $sram_clocks {
   }
   if {$best eq ""} { error "no leaf of $root with room for [[$iterm getInst] getName]" }
   $iterm connect $best
-  puts [format "%s/A_CLK on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] [um $best_distance]]
+  puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [um $best_distance]]
+}
+# No clock pin of a register, latch or SRAM is left open.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK GATE_N A_CLK clk}} continue
+    if {[$iterm getNet] eq "NULL" && ![string match spare_* [$inst getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is open after the tree"
+    }
+  }
 }
 puts "trees built in [expr {[clock seconds] - $start}] s"
 

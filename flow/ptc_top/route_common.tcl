@@ -16,7 +16,33 @@ proc load_corners {db_file sdc_file} {
   read_db $db_file
   read_sdc $sdc_file
   source $::platform_dir/setRC.tcl
+  set_corner_rc
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+}
+
+# CORNER PARASITICS
+# Sign-off extracts with the kit's nominal rules and times the slow corner
+# with 1.12 times their capacitance and the fast corner with 0.88 times, and
+# its cuts have the kit's resistance. The estimates here scale alike, as the
+# partition's flow does: the top's last run met setup by the flow's figures
+# and missed it by 0.005 ns at sign-off (run top-signoff).
+set ::kit_via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc set_corner_rc {} {
+  set rc_file [open $::platform_dir/setRC.tcl]
+  set lines [split [read $rc_file] "\n"]
+  close $rc_file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+        set_wire_rc -corner $corner $kind -resistance $r -capacitance [expr {$c * $scale}]
+      }
+    }
+    dict for {via ohms} $::kit_via_ohms {
+      set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
 }
 
 # The partition's clock latency to its registers, from its timing view: the
@@ -154,12 +180,19 @@ proc set_top_route_adjustments {} {
 
 # HOLD REPAIR
 # With the test controls free, so that the shift paths get their hold buffers
-# too. 0.05 ns of margin on every endpoint.
+# too. 0.08 ns of margin on every endpoint and 0.15 ns more on the SRAMs'
+# inputs: with 0.05 ns everywhere, sign-off found -0.060 ns at u_log0 A_DIN
+# and -0.013 ns on an aclk path in shift (run top-signoff). The SRAMs' extra
+# margin is a hold uncertainty on their clock pins for the repair only, as in
+# the partition's flow; a pin's uncertainty replaces the clock's 0.05 ns.
 proc hold_repair {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
+  set sram_clock_pins [lmap cell [get_cells -filter "ref_name == $::log_macro" *] { get_pins [get_full_name $cell]/A_CLK }]
+  set_clock_uncertainty -hold 0.20 $sram_clock_pins
   # Hold repair keeps setup margin: a delay cell on u_axi.req_addr[3], which
   # drives a log address and a read-data select, cost that path 1.41 ns.
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
+  repair_timing -hold -hold_margin 0.08 -setup_margin 0.2
+  unset_clock_uncertainty -hold $sram_clock_pins
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 # Cells for the placement gaps: decap first, plain fill where none fits.

@@ -53,3 +53,10 @@ set_input_delay {*}$aclk_outside -max 12.0 $aclk_inputs
 set_input_delay {*}$aclk_outside -min 0.0 $aclk_inputs
 set_output_delay {*}$aclk_outside -max 12.0 $aclk_outputs
 set_output_delay {*}$aclk_outside -min 0.0 $aclk_outputs
+
+# RESET
+# The tester releases rst_n before the shift and holds it released, so its
+# release is not timed in this mode. Timed against clk, the test bypass of
+# the synchronisers missed removal at the aclk registers by up to 0.49 ns
+# (run top-signoff), a release that no shift cycle makes.
+set_case_analysis 1 [get_ports rst_n]
