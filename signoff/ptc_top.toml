@@ -59,6 +59,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
 
+[[inserted]]
+hold = { "u_chan0/scan_in" = 0 }
+stage = "layout"
+reason = "scan stitching puts lockup latches (sg13g2_dllrq_1) ahead of u_chan0/scan_in after placement; ptc_chan reads scan_in only when scan_en is 1, as its own equiv and rtl checks prove with scan_en held at 0"
+
 # POWER
 # The workload run prints the edges of its steady state.
 [power]
