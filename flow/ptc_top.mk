@@ -154,9 +154,10 @@ endef
 
 .PHONY: top-cts top-groute top-droute
 top-cts: $(TOP_ROUTE)/4_1_cts.odb
-top-groute: $(TOP_ROUTE)/5_1_global_route.odb
+top-groute: $(TOP_ROUTE)/5_1b_repair.odb
 top-droute: $(TOP_ROUTE)/5_2_detail_route.odb
 
 $(eval $(call top_route_stage,4_1_cts,$(TOP_RESULTS)/3_3_detail_place.odb))
 $(eval $(call top_route_stage,5_1_global_route,$(TOP_ROUTE)/4_1_cts.odb))
-$(eval $(call top_route_stage,5_2_detail_route,$(TOP_ROUTE)/5_1_global_route.odb))
+$(eval $(call top_route_stage,5_1b_repair,$(TOP_ROUTE)/5_1_global_route.odb))
+$(eval $(call top_route_stage,5_2_detail_route,$(TOP_ROUTE)/5_1b_repair.odb))

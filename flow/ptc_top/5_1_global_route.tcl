@@ -82,40 +82,17 @@ report_slack "global route, before repair"
 write_paths $reports 5_1_before_repair
 
 # TIMING REPAIR
-# Slew and capacitance with 20% margin and the test controls free, setup at
-# the slow corner on the functional paths, then hold; the routes follow the
-# moved and added cells. The incremental route stopped on the last overflows
-# over u_log1 (GRT-0232), so the design is routed globally again after repair.
-# Setup keeps 0.3 ns of margin for sign-off's corner scaling of the extracted
-# capacitance (1.12 at the slow corner).
+# Slew and capacitance with 20% margin and the test controls free, then setup
+# at the slow corner on the functional paths, with 0.3 ns of margin for
+# sign-off's corner scaling of the extracted capacitance (1.12 at the slow
+# corner). Hold repair and the last global route follow in
+# 5_1b_repair.tcl, after the rebuffer chains are taken out.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap
-hold_repair
 detailed_placement
-global_route -congestion_report_file $reports/5_1_congestion_repair.rpt -allow_congestion
-puts "global route and repair in [expr {[clock seconds] - $start}] s"
-
-# ANTENNAS
-# Antenna repair routes incrementally, which the last overflows over u_log1
-# stop (GRT-0232, run top-route-13); the diodes go in after detailed routing
-# (5_2_detail_route.tcl).
 check_placement -verbose
-check_antennas -report_file $reports/5_1_antennas.rpt
-puts "global route, repair and antennas in [expr {[clock seconds] - $start}] s"
-
-# FIGURES
-estimate_parasitics -global_routing
-report_tree
-report_slack "global route, after repair, functional mode"
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts "hold with the test controls free:"
-report_worst_slack -min -digits 3
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_paths $reports 5_1_global_route
-
-write_guides $out/5_1_global_route.guide
+report_slack "global route, after setup repair"
+puts "global route and setup repair in [expr {[clock seconds] - $start}] s"
 write_stage $out/5_1_global_route.odb

@@ -3,9 +3,9 @@ source $::env(PROJECT_DIR)/flow/ptc_top/route_common.tcl
 set out $::env(TOP_ROUTE)
 set reports $out/reports
 set ::clock_tree_built 1
-load_corners $out/5_1_global_route.odb $::env(PROJECT_DIR)/flow/ptc_top/func.sdc
+load_corners $out/5_1b_repair.odb $::env(PROJECT_DIR)/flow/ptc_top/func.sdc
 set_layers
-read_guides $out/5_1_global_route.guide
+read_guides $out/5_1b_repair.guide
 file mkdir $reports
 set start [clock seconds]
 

@@ -1,0 +1,74 @@
+source $::env(PROJECT_DIR)/flow/common/stage.tcl
+source $::env(PROJECT_DIR)/flow/ptc_top/route_common.tcl
+set out $::env(TOP_ROUTE)
+set reports $out/reports
+set ::clock_tree_built 1
+load_corners $out/5_1_global_route.odb $::env(PROJECT_DIR)/flow/ptc_top/func.sdc
+set_layers
+set block [ord::get_db_block]
+file mkdir $reports
+set start [clock seconds]
+
+# REBUFFER CHAINS
+# Setup repair strung 42 sg13g2_buf_1 (rebuffer*) in series behind
+# u_corr.g_pair[1].u_div_i.remainder[0], 6 ns of delay, and then missed that
+# path by 0.462 ns (run top-route-16). Every rebuffer cell in a run of three
+# or more goes, in this session: with the global route of the setup repair
+# in memory, remove_buffers crashed (signal 11 in GlobalRouter::removeNet).
+proc rebuffer_chain_cells {} {
+  set chained {}
+  foreach inst [$::block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend loads [[$iterm getInst] getName] }
+    }
+    set driven_by_rebuffer [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
+    set drives_rebuffer [expr {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]}]
+    if {$driven_by_rebuffer && $drives_rebuffer} {
+      lappend chained [$inst getName] [[$driver getInst] getName] [lindex $loads 0]
+    }
+  }
+  return [lsort -unique $chained]
+}
+set chain_cells [rebuffer_chain_cells]
+puts "rebuffer chains: [llength $chain_cells] cells in runs of three or more"
+# remove_buffers with no argument strips every buffer, the clock tree too.
+if {[llength $chain_cells] > 0} { remove_buffers {*}$chain_cells }
+detailed_placement
+
+# GLOBAL ROUTE AND REPAIR
+# The routes follow the repair incrementally. Setup repair resumes without
+# new buffers, then hold with the test controls free.
+set_top_route_adjustments
+pin_access
+global_route -congestion_report_file $reports/5_1b_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_slack "global route, rebuffer chains removed"
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_buffering
+hold_repair
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1b_congestion_repair.rpt -allow_congestion
+check_placement -verbose
+puts "global route and repair in [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS
+# The diodes go in after detailed routing (5_2_detail_route.tcl).
+check_antennas -report_file $reports/5_1b_antennas.rpt
+
+# FIGURES
+estimate_parasitics -global_routing
+report_tree
+report_slack "global route, after repair, functional mode"
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "hold with the test controls free:"
+report_worst_slack -min -digits 3
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_paths $reports 5_1_global_route
+
+write_guides $out/5_1b_repair.guide
+write_stage $out/5_1b_repair.odb
