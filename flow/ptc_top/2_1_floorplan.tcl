@@ -74,9 +74,11 @@ set log_lane 150.0
 # The beam stream's 193 port buffers first stood in the two rows north of
 # u_log1, up to 290 um west of their pins, and their wires went round the
 # log: 1,650 um and 464 fF on beam_tdata[79] (run top-route-15). The lane
-# holds cells in its northern 30.24 um (8 rows), about 4,500 um2, beside
-# the pins.
-set beam_pocket [expr {8 * $row_height}]
+# holds cells in its northern 45.36 um (12 rows), about 6,800 um2, beside
+# the pins. At 8 rows (4,500 um2) it filled with 145 port buffers and 75
+# beam registers, and 27 port buffers went north of u_log1 again, up to
+# 1,866 um of wire (run top-route-16).
+set beam_pocket [expr {12 * $row_height}]
 set log_x [expr {ceil($halo_side / $site_width) * $site_width}]
 set region_width [expr {ceil(($log_x + $log_width + $halo_side + $log_lane) / $site_width - 0.001) * $site_width}]
 # A strip as wide as a channel east of u_chan3 gives its idle east link pins

@@ -180,19 +180,29 @@ proc set_top_route_adjustments {} {
 
 # HOLD REPAIR
 # With the test controls free, so that the shift paths get their hold buffers
-# too. 0.08 ns of margin on every endpoint and 0.15 ns more on the SRAMs'
-# inputs: with 0.05 ns everywhere, sign-off found -0.060 ns at u_log0 A_DIN
-# and -0.013 ns on an aclk path in shift (run top-signoff). The SRAMs' extra
-# margin is a hold uncertainty on their clock pins for the repair only, as in
-# the partition's flow; a pin's uncertainty replaces the clock's 0.05 ns.
+# too. 0.08 ns of margin on every endpoint and more where the estimates of
+# global route part from the extraction, as hold uncertainties for the repair
+# only (a pin's uncertainty replaces the clock's 0.05 ns):
+# - SRAM clock pins, 0.20 ns: sign-off found -0.060 ns at u_log0 A_DIN with
+#   0.05 ns of margin (run top-signoff), as the partition's flow found too.
+# - Partition clock pins, 0.20 ns: the partitions' registers came 0.27 ns
+#   after the top's mean at global route and 0.47 ns after it once extracted
+#   (run top-route-16), which takes hold margin from every path into them.
+# - From clk to aclk, 0.30 ns: aclk's registers came 0.52 ns after clk's mean
+#   at global route and 0.75 ns after it once extracted; u_axi.state_q[5]
+#   missed hold by 0.154 ns (run top-route-16). clk's tree has the long
+#   wires, so the estimates move it more than aclk's delay chain.
 proc hold_repair {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   set sram_clock_pins [lmap cell [get_cells -filter "ref_name == $::log_macro" *] { get_pins [get_full_name $cell]/A_CLK }]
-  set_clock_uncertainty -hold 0.20 $sram_clock_pins
+  set margin_pins [concat $sram_clock_pins [chan_clock_pins]]
+  set_clock_uncertainty -hold 0.20 $margin_pins
+  set_clock_uncertainty -hold 0.30 -from [get_clocks clk] -to [get_clocks aclk]
   # Hold repair keeps setup margin: a delay cell on u_axi.req_addr[3], which
   # drives a log address and a read-data select, cost that path 1.41 ns.
   repair_timing -hold -hold_margin 0.08 -setup_margin 0.2
-  unset_clock_uncertainty -hold $sram_clock_pins
+  unset_clock_uncertainty -hold $margin_pins
+  unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks aclk]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 # Cells for the placement gaps: decap first, plain fill where none fits.
