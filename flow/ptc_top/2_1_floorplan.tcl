@@ -179,6 +179,15 @@ foreach inst [list $log0 $log1] {
   set lane_hy1 [expr {$y1 >= $die_height - $edge_gap - 0.001 ? $die_height - $beam_pocket : $hy1}]
   odb::dbBlockage_create $block [dbu [expr {max($hx0, 0)}]] [dbu $hy0] [dbu $lane_x] [dbu $hy1]
   odb::dbBlockage_create $block [dbu $lane_x] [dbu $hy0] [dbu $hx1] [dbu $lane_hy1]
+  # The two rows north of the north log hold spare groups only: a soft
+  # blockage keeps global placement out, and detailed placement still
+  # legalises the spare cells there. At a 12-row pocket the placer still
+  # put 16 beam port buffers there (run top-route-17).
+  if {$lane_hy1 != $hy1} {
+    set strip_blockage [odb::dbBlockage_create $block [dbu [expr {max($hx0, 0)}]] [dbu $hy1] [dbu $lane_x] \
+      [dbu $die_height]]
+    $strip_blockage setSoft
+  }
   puts [format "%s %s at (%.2f, %.2f), halo box (%.2f %.2f %.2f %.2f), lane box to %.2f um" [$inst getName] \
     [$inst getOrient] $x0 $y0 $hx0 $hy0 $lane_x $hy1 $lane_hy1]
 }
@@ -221,8 +230,10 @@ set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
 # The beam stream's pins stand over the lane east of u_log1 and the channel
 # beside it, on Metal2 and Metal4, so that its 194 nets come down the lane to
 # the logic and none crosses u_log1 (global route overflowed by 2,064 over
-# u_log1 with the pins above it, and by 2,554 with a 60 um lane).
-set beam_x0 [expr {$region_width - $log_lane - $halo_side + 5.0}]
+# u_log1 with the pins above it, and by 2,554 with a 60 um lane). They start
+# 5 um east of the halo, over the pocket: from 15 um west of it, their port
+# buffers were legalised into the rows north of u_log1 (run top-route-17).
+set beam_x0 [expr {$region_width - $log_lane + 5.0}]
 set beam_x1 [expr {$region_width + $channel}]
 set_io_pin_constraint -pin_names $beam_pins -region top:$beam_x0-$beam_x1
 set adc_x0 1e9

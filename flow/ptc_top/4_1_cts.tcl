@@ -283,6 +283,50 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# FANOUT
+# The tree builder gave aclk's root buffer 16 loads (100 registers and 12
+# dummy loads in 16 clusters, run top-route-16), over the kit's limit of 8.
+# A tree buffer with more than 8 loads drives new buffers of its own master,
+# each taking up to 8 of its loads, in order of position.
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|clk_|aclk_)} [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads [input_loads $net]
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] - ax ay
+    lassign [$b getAvgXY] - bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  if {$groups > 8} { error "[$inst getName] drives [llength $loads] loads: more than one new level needed" }
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + [um $x]}]
+      set sum_y [expr {$sum_y + [um $y]}]
+    }
+    set name [format "clk_split_%d" $split_count]
+    set buffer [add_cell [[$inst getMaster] getName] $name [expr {$sum_x / [llength $members]}] \
+      [expr {$sum_y / [llength $members]}]]
+    [$buffer findITerm A] connect $net
+    set output [add_net ${name}_clk]
+    [$buffer findITerm X] connect $output
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr split_count
+  }
+  puts "[$inst getName]: [llength $loads] loads split over $groups new buffers"
+}
 puts "trees built in [expr {[clock seconds] - $start}] s"
 
 # BALANCE

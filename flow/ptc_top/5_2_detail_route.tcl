@@ -32,7 +32,8 @@ puts "detailed route in [expr {[clock seconds] - $start}] s"
 
 # ANTENNAS ON THE ROUTED WIRES
 # Diodes go in where fill is taken out; the router then connects them. Up to
-# three rounds, until none is left.
+# five rounds, until none is left: three left one net at a ratio of 233
+# (run top-route-16).
 # Repair is over: the spare groups' tie nets may take diodes too (a diode on
 # the dont_touch net spare_86_tie_0 stopped the repair, ODB-0373, run
 # top-route-14).
@@ -40,7 +41,7 @@ foreach net [[ord::get_db_block] getNets] {
   if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
 }
 set round 0
-while {[check_antennas -report_file $reports/5_2_antennas_$round.rpt] > 0 && $round < 3} {
+while {[check_antennas -report_file $reports/5_2_antennas_$round.rpt] > 0 && $round < 5} {
   incr round
   remove_fillers
   # Its incremental global route can stop on the overflows over u_log1
