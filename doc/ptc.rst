@@ -564,8 +564,10 @@ strips are whole sites and rows (19.68 um, 18.90 um and 37.80 um), and a
 strip carries the scan chains between the partitions, their returns and the
 global controls along the whole die; at 18.90 um its trial global route
 overflowed. The top region is 974.88 um wide: the logs with their halos and
-a 150 um routing lane east of them, free of cells, which takes the beam
-stream's nets and the north strip's nets past ``u_log1``. The die is
+a 150 um routing lane east of them, which takes the beam stream's nets and
+the north strip's nets past ``u_log1``. The lane holds no cells but in its
+northern 45.36 um, where the beam stream's port buffers stand under their
+pins; the two rows north of ``u_log1`` hold spare groups only. The die is
 6,577.92 x 1,296.54 um (aspect 5.07). The plan's estimates (1,170 x 1,078 um
 partitions, a 5,590 x 1,118 um die) assumed 16,000 cells a partition, where
 synthesis gives about 40,000.
@@ -583,7 +585,8 @@ synthesis gives about 40,000.
   the north edge (R0, pins down), each 13 um inside it, both facing the top's
   logic between them, so that no net crosses a log. The AXI slave sits near
   the west pins, which lie between the logs; the beam stream's pins stand on
-  the north edge over the lane; the link endpoint is at the east edge.
+  the north edge over the lane's cell pocket and the channel east of it; the
+  link endpoint is at the east edge.
 - Halos: 40 um on an SRAM's pin side, 20 um on its other sides.
 - Utilisation: 52% in the partitions, 54% in the top region (the core without
   the partition outlines).

@@ -14,12 +14,16 @@ its results in `docs/review.md`.
 
 ![Routed partition, run chan-route-5](docs/img/ptc_chan_routed.png)
 
+![Routed top, run top-route-17](docs/img/ptc_top_routed.png)
+
 The partition `ptc_chan` is signed off: `signoff run signoff/ptc_chan.toml`
 gives SIGNOFF PASS (29 checks passed, none failed) on the final database
 of run `chan-route-5` at commit `0644d20`
-(`docs/reports/ptc_chan_signoff.txt`). The top `ptc_top` is routed and
-filled (run `top-route-15`, `docs/img/ptc_top_routed.png`) but not signed
-off; its state is under Status. Global-route congestion maps:
+(`docs/reports/ptc_chan_signoff.txt`). The top `ptc_top` is signed off:
+`signoff run signoff/ptc_top.toml` gives SIGNOFF PASS (30 checks passed,
+none failed) on the final database of run `top-route-17` at commit
+`d50c899` (`docs/reports/ptc_top_signoff.txt`). What stays open is under
+Status. Global-route congestion maps:
 `docs/img/ptc_chan_congestion.png`, `docs/img/ptc_top_congestion.png`.
 
 ## RTL freeze
@@ -33,12 +37,15 @@ change names the report, review finding or failing test that needs it.
 Figures come from the runs named in the last column. `chan-signoff` is the
 whole run `signoff run signoff/ptc_chan.toml -j 8 --record` at commit
 `0644d20` on the final database of run `chan-route-5` (RTL `dac4e43`);
-its figures are in `runs/signoff.csv`. `top-signoff` is the whole run
-`signoff run signoff/ptc_top.toml -j 12 --record` on the final database of
-run `top-route-15` (`docs/reports/ptc_top_signoff.txt`). `function_*` runs are
+its figures are in `runs/signoff.csv`. `top-signoff-2` is the whole run
+`signoff run signoff/ptc_top.toml -j 12 --record` at commit `d50c899` on
+the final database of run `top-route-17` (`docs/reports/ptc_top_signoff.txt`;
+its figures are in `runs/signoff.csv`). `top-signoff`, on run
+`top-route-15`, failed; `runs/top-route-16.rst` says what changed. `function_*` runs are
 `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`.
-Project checks are `make check-chan-physical` on the same database
-(`docs/reports/ptc_chan_checks.txt`). `runs/runs.csv` lists every flow run.
+Project checks are `make check-chan-physical` and `make check-top-physical`
+on the same databases (`docs/reports/ptc_chan_checks.txt`,
+`docs/reports/ptc_top_checks.txt`). `runs/runs.csv` lists every flow run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,19 +58,19 @@ Project checks are `make check-chan-physical` on the same database
 | partition timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | setup +0.216 ns (func, slow), hold +0.037 ns (shift, fast) | `chan-signoff` |
 | partition clocks | port registers within 500 ps of the mean; clock slew <= 150 ps (typ) | port skew 0.154 ns, clock slew 123.7 ps, insertion 2.391 ns mean (slow) | `chan-signoff` |
 | partition clock tree (own check) | skew reported | 0.327 ns slow, 0.131 ns fast; insertion 2.345 to 2.672 ns slow | `make check-chan-physical` |
-| power | reported | `ptc_chan` 48.2 mW; whole design 231.1 mW (top with four partitions) on `test=workload` (typ) | `chan-signoff`, `top-signoff` |
-| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.509% (VDD), 0.456% (VSS); `ptc_top` 0.77% (VDD), 0.76% (VSS); sum at 1.25 x 1.60% | `chan-signoff`, `top-signoff` |
+| power | reported | `ptc_chan` 48.2 mW; whole design 230.4 mW (top with four partitions) on `test=workload` (typ) | `chan-signoff`, `top-signoff-2` |
+| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.509% (VDD), 0.456% (VSS); `ptc_top` 0.741% (VDD), 0.731% (VSS); sum at 1.25 x 1.56% | `chan-signoff`, `top-signoff-2` |
 | partition outline | from measured area | 1,376.16 x 1,239.84 um | `chan-signoff` |
 | partition utilisation | 52% | 54.3% placed; 60.5% final (own check, FAIL against 52 +/- 3); sign-off's figure with spares 61.7% | `chan-place-3`, `make check-chan-physical`, `chan-signoff` |
 | spare groups | 2% of cell area, no core point over 150 um from one | `ptc_chan` 90 groups, 2.57%, farthest point 130.2 um | `make check-chan-physical` |
 | decap in gaps | every gap after fill | `ptc_chan` 41,030 decap cells, 0 gaps of 1.92 um or more with fill only | `make check-chan-physical` |
 | antenna, DRC, LVS, density | clean | `ptc_chan` clean (antenna, drc with density, lvs) | `chan-signoff` |
-| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops, flush PASS on the final netlist; `ptc_top` 14 chains, flush FAIL on the final netlist (10 lockup gates open) | `tests/scan/flush.sh` on `build/ptc_chan/final.odb` and `build/ptc_top/final.odb` |
-| top timing | setup and hold >= 0 | setup -0.005 ns (func, slow), output setup -0.441 ns, hold -0.060 ns (func), removal -0.492 ns (shift) | `top-signoff` |
-| top clock tree (own check) | skew reported | `clk` 0.289 ns slow, 0.137 ns fast; `aclk` 0.010 ns; latency to the partitions' `clk` pins 1.849 to 1.990 ns slow | `make check-top-physical` |
-| top spares, decap | as the partition | 134 groups, farthest core point 136.95 um; 44,570 decap cells, no gap with fill only | `make check-top-physical` |
-| top congestion | no overflow | 71 overflows over `u_log1` left to detailed routing, which ended with 0 violations | `top-route-15` |
-| sign-off | SIGNOFF PASS at both levels | `ptc_chan` PASS; `ptc_top` FAIL (21 passed; equiv, rtl, structure, routing, drc, lvs, slack, electrical, constrained failed), failing items in `signoff/pending` | `chan-signoff`, `top-signoff` |
+| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops, flush PASS on the final netlist; `ptc_top` 14 chains (at most 1,642 flops), 21,422 flops with the partitions', flush PASS on the final netlist (run `top-route-17`) | `tests/scan/flush.sh` on `build/ptc_chan/final.odb` and `build/ptc_top/final.odb` |
+| top timing | setup and hold >= 0 | setup +0.113 ns (func, slow), hold +0.028 ns (fast), output setup +2.910 ns; port skew 0.126 ns, clock slew 58.7 ps | `top-signoff-2` |
+| top clock tree (own check) | skew reported | `clk` 0.270 ns slow, 0.116 ns fast; `aclk` 0.009 ns; latency to the partitions' `clk` pins 1.850 to 2.118 ns slow | `make check-top-physical` (run `top-route-17`) |
+| top spares, decap | as the partition | 134 groups, 5.88% of cell area, farthest core point 132.19 um; 44,781 decap cells, no gap with fill only | `make check-top-physical` (run `top-route-17`) |
+| top congestion | no overflow | 0 overflows at global route (19.9% of capacity); detailed routing 0 violations, 0 antenna nets | `top-route-17` |
+| sign-off | SIGNOFF PASS at both levels | `ptc_chan` PASS (29 checks); `ptc_top` PASS (30 checks); `signoff/pending` empty | `chan-signoff`, `top-signoff-2` |
 
 ## Sizing parameter
 
@@ -97,65 +104,59 @@ Closed:
   (`chan-signoff`). Its views for the top (LEF, Liberty at slow, typical
   and fast, each written in its own session, and GDS) come from that final
   database (`make chan-views ptc_chan-final`).
+- The top `ptc_top`, from synthesis to a filled GDS with the partition's
+  GDS: full scan (14 chains, 21,422 flops with the partitions', flush PASS
+  on the final netlist), 134 spare groups, clock trunk and trees, route
+  with no global-route overflow and no router violations, decap in every
+  gap, fill, and a whole `signoff` run with SIGNOFF PASS, 30 checks
+  (`top-signoff-2`, run `top-route-17`, commit `d50c899`; excerpt
+  `docs/reports/ptc_top_signoff.txt`, record `runs/top-route-16.rst`).
+  Worst setup +0.113 ns and hold +0.028 ns over both modes and all
+  corners, power 230.4 mW at the workload, IR drop 0.741% (VDD) and
+  0.731% (VSS), port skew 0.126 ns. `signoff/pending` is empty.
+- IR (R9): the partition drops by 0.509% and the top by 0.741% at the
+  workload (limit 0.8% each); their sum at 1.25 x is 1.56% (limit 2.0%).
 - Project checks, each seen to fail on a bad input
   (`tests/flow/checks_fail.sh`, `tests/flow/density_no_fill.sh`,
-  `tests/scan/break_chain.sh`, `tests/flow/flat_sta_fail.sh`): utilisation,
-  spare coverage, decap in gaps, floorplan widths and aspect, clock tree,
-  density, scan flush, flat timing.
+  `tests/scan/break_chain.sh`, `tests/flow/flat_sta_fail.sh`,
+  `tests/flow/supply_taps_fail.sh`): utilisation, spare coverage, decap in
+  gaps, floorplan widths and aspect, clock tree, density, scan flush, flat
+  timing, the top's supply taps.
 
 Open, each with its reason:
 
-- The top `ptc_top` is routed and filled (run `top-route-15`, commit
-  `12c8da5` and later flow commits, database `build/ptc_top/final.odb`),
-  but not signed off. Its whole `signoff` run (`top-signoff`, `signoff run
-  signoff/ptc_top.toml -j 12 --record`, started at commit `c4ef2fd` plus the
-  fill-stage change of the next commit) fails these checks, each a row of
-  `signoff/pending` with its reason (excerpt: `docs/reports/ptc_top_signoff.txt`):
-  - `structure` and `constrained`: 10 lockup latches that the top's
-    clock-tree stage (`flow/ptc_top/4_1_cts.tcl`, LOCKUPS) moved have
-    `GATE_N` open. The zero-delay scan flush had passed on this netlist,
-    since Verilator reads an open gate as 0; `tests/scan/flush.sh` now
-    checks every scan flop's `CLK` and every lockup's `GATE_N` first, and
-    fails on the top's final netlist (a listed miss); it passes on the
-    partition's.
-  - `slack`: setup -0.005 ns (a scan return at func), output setup
-    -0.441 ns (three `beam_tdata` ports), hold -0.060 ns at `u_log0`
-    `A_DIN`, hold -0.013 ns at shift, and removal -0.492 ns at shift from
-    `rst_n` to the `aclk` reset synchroniser.
-  - `electrical`: the beam stream's output buffers drive up to 464 fF over
-    the lane to the north-edge pins (limit 300 fF).
-  - `equiv` and `rtl`: `u_chan0`'s scan inputs differ from the synthesised
-    ties; `rtl` finds 334 registers of `u_corr` unmatched, where synthesis
-    merged 29 equal registers. The bench passes on the final netlist
-    (`gatesim`).
-  - `routing`, `drc` (`M3Fil.c`, 5 markers) and part of `lvs`: metal fill
-    over 9 pins of unread AXI inputs on the west edge.
-  - The verdict is SIGNOFF FAIL, 21 checks passed, among them `levels`
-    (the partition's PASS on the same GDS and RTL), `goals`, `ir`, `power`
-    (231.1 mW), `gatesim`, `mutants`, `clocks` and `crossings`. The `drc`
-    row of `signoff/pending` was added after the run; with it every failing
-    item is on the list.
 - Top floorplan. `u_log1` moved to the north edge and the top region
   gained a 150 um routing lane east of the logs, which the beam stream and
   the north strip's nets use (`runs/top-route-9.rst`). The die is now
   6,577.92 x 1,296.54 um, aspect 5.07. The own floorplan check fails: it
   reads the lane as a 169.92 um channel between the top region and
-  `u_chan0` (limit 20 um between partitions). Top utilisation is 49.1%
-  against 54% (own check FAIL).
+  `u_chan0` (limit 20 um between partitions). Top utilisation is 49.16%
+  against 54% (own check FAIL, `docs/reports/ptc_top_checks.txt`, run
+  `top-route-17`). The lane holds cells in its northern 45.36 um, where the
+  beam stream's port buffers stand under their pins; a soft blockage keeps
+  the placer's logic out of the two rows north of `u_log1`, which hold
+  spare groups.
 - Flat timing (`make flat-sta`, `flow/flat/flat_sta.tcl`: sta on both
   levels' final netlists, the partitions' parasitics read with
-  `read_spef -path` for each instance) fails where the top fails. Worst
-  setup / hold over the whole design: func slow -0.006 / -0.060 ns, func
-  fast +2.049 / -0.064 ns, shift slow +15.771 / -0.099 ns, shift fast
-  +17.796 / -0.051 ns. On paths across a partition's edge: func slow
-  +0.023 / +0.309 ns, func fast +2.049 / +0.058 ns, shift slow +15.771 /
-  +0.309 ns, shift fast +17.796 / +0.058 ns. The hierarchical run
-  (`top-signoff`) reads -0.005 / -0.060 ns at func slow and -0.013 ns of
-  hold at shift slow (`docs/reports/flat_sta.txt`).
-- `lvs` at the top: the fill over the unread AXI pins joins them in pairs,
-  and VDD meets VSS at one cell (`_18166_`); not diagnosed in this pass.
-- IR: the top drops by 0.77% (VDD) and 0.76% (VSS) at the workload (limit 0.8%, `top-signoff`); with the
-  partition's 0.509% the sum at 1.25 x is 1.60% (limit 2.0%).
+  `read_spef -path` for each instance) fails on hold at the top's
+  `scan_out` ports: -0.055 ns at func and shift, slow and fast
+  (`docs/reports/flat_sta.txt`, on `top-signoff-2` and `chan-signoff`).
+  The hierarchical run passes those ports by +0.119 ns (fast) and
+  +0.352 ns (slow). The port budgets come from `at_mean_arrival`, which
+  picks the register nearest the mean clock arrival; read flat, the mean
+  takes in the partitions' registers, which come later. That cause is read
+  from the procedure, not checked further. Elsewhere flat timing agrees:
+  worst setup +0.143 ns (func slow), and across a partition's edge setup
+  +0.143 ns and hold +0.464 ns (slow) and +0.118 ns (fast).
+- Clock balance at the top. The tree stage balances on placement
+  estimates, which put clk's tree 0.6 ns longer than the extraction
+  does. Once routed, the partitions' registers come 0.34 to 0.61 ns after
+  the top's registers and aclk's 0.74 ns after clk's (slow corner, flow
+  extraction, run `top-route-17`). Hold repair takes extra margin on
+  those paths (`flow/ptc_top/route_common.tcl`); sign-off passes them.
+- Setup repair at the top strings `rebuffer` cells in series (42 on one
+  path in run `top-route-16`); `flow/ptc_top/5_1b_repair.tcl` takes out
+  every run of three or more and repairs again without new buffers.
 
 - Partition utilisation. The own check reads 60.5% on the final database
   against 52% +/- 3 points (54.3% placed). The clock tree (2,155 buffers),
