@@ -129,5 +129,11 @@ top's ``scan_out`` ports, where the hierarchical run reads +0.119 ns (fast)
 and +0.352 ns (slow). The port budgets come from ``at_mean_arrival``, which
 picks the register nearest the mean clock arrival; read flat, the mean
 takes in the partitions' registers, which come later, and moves the
-budget's reference. This cause is read from the procedure and not checked
-further.
+budget's reference. A copy of the flat script that prints the chosen
+reference at func, slow, showed clk's reference inside ``u_chan3``
+(``u_averager/g_state[1].lane_state[34]``, arrival 4.161 ns), where
+sign-off's is ``u_corr.store_p1_i[0]``, a top register.
+Reading sign-off's resolved constraints (``timing/MODE/CORNER/effective.sdc``)
+in the flat script instead was tried and dropped: ``write_sdc`` gives the
+ports' ``set_load 0.020`` as ``-pin_load 20.000000`` without units, which
+reads back as 20 pF (an output buffer then took 90 ns).

@@ -144,8 +144,10 @@ Open, each with its reason:
   The hierarchical run passes those ports by +0.119 ns (fast) and
   +0.352 ns (slow). The port budgets come from `at_mean_arrival`, which
   picks the register nearest the mean clock arrival; read flat, the mean
-  takes in the partitions' registers, which come later. That cause is read
-  from the procedure, not checked further. Elsewhere flat timing agrees:
+  takes in the partitions' registers, which come later. A flat session at
+  func, slow, that prints the chosen reference shows it: clk's reference
+  is a register inside `u_chan3` (arrival 4.161 ns), where sign-off's is
+  `u_corr.store_p1_i[0]`, a top register. Elsewhere flat timing agrees:
   worst setup +0.143 ns (func slow), and across a partition's edge setup
   +0.143 ns and hold +0.464 ns (slow) and +0.118 ns (fast).
 - Clock balance at the top. The tree stage balances on placement
