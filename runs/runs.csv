@@ -30,4 +30,4 @@ top-route-15,ptc_top,dac4e43,5_2_detail_route (routed; extracted),+0.045 (flow e
 top-signoff,ptc_top,dac4e43,signoff run (whole; commit c4ef2fd),-0.441 (output setup; func slow),,-0.492 (removal; shift slow),71 (global route),5 (drc M3Fil.c; router 0),541270 (cell area without partitions),SIGNOFF FAIL; 21 passed; failed equiv rtl structure routing drc lvs slack electrical constrained; power 231.1 mW; IR 0.773%; levels PASS
 top-route-16,ptc_top,dac4e43,5_2_detail_route (routed; extracted; whole sign-off as a trial),+0.087 (global route),,-0.154 (flow extraction),0,0 (router; 1 antenna net),,sign-off trial build/signoff/top16: failed antenna electrical slack; equiv rtl structure constrained routing lvs drc clean
 top-route-17,ptc_top,dac4e43,5_2_detail_route (routed; extracted),+0.226 (flow extraction),,+0.063 (flow extraction),0,0 (router; 0 antenna nets),,44814 decap cells; final stages and top-signoff-2 on this database
-top-signoff-2,ptc_top,dac4e43,signoff run (whole; commit d50c899),+0.113 (func slow),,+0.028 (fast),0,0 (drc),543043 (cell area),SIGNOFF PASS; 30 passed; power 230.4 mW; IR 0.741%; flat timing hold -0.055 ns at scan_out ports (listed)
+top-signoff-2,ptc_top,dac4e43,signoff run (whole; commit d50c899),+0.113 (func slow),,+0.028 (fast),0,0 (drc),543043 (cell area),SIGNOFF PASS; 30 passed; power 230.4 mW; IR 0.741%; flat timing PASS with sign-off's port delays

@@ -137,3 +137,12 @@ Reading sign-off's resolved constraints (``timing/MODE/CORNER/effective.sdc``)
 in the flat script instead was tried and dropped: ``write_sdc`` gives the
 ports' ``set_load 0.020`` as ``-pin_load 20.000000`` without units, which
 reads back as 20 pF (an output buffer then took 90 ns).
+
+The flat script now reads the mode's SDC and then sets every port delay
+again from sign-off's ``effective.sdc`` of that mode and corner (802 lines
+at func, 804 at shift), so that both runs count from the same reference
+register. ``make flat-sta`` then passes in both modes at both corners:
+worst setup +0.143 ns (func, slow) and hold +0.028 ns (fast), the same hold
+as the hierarchical run; across a partition's edge setup +0.143 ns, hold
++0.464 ns (slow) and +0.118 ns (fast). ``tests/flow/flat_sta_fail.sh``
+still fails the script on a missing partition SPEF.

@@ -82,6 +82,32 @@ puts "flat $mode $corner: $listed drivers without parasitics, $unannotated of th
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc [need flow/ptc_top/$mode.sdc]
+
+# PORT BUDGETS
+# at_mean_arrival takes the register nearest the mean clock arrival as the
+# port budgets' reference. Read flat, the mean takes in the partitions'
+# registers: the reference moved from u_corr.store_p1_i[0] to a register
+# inside u_chan3, 0.5 ns later at the slow corner, and the scan_out ports
+# read -0.055 ns of hold that the hierarchical run passes by +0.119 ns
+# (top-signoff-2). The port delays are set again from sign-off's resolved
+# constraints of this mode and corner, so that both runs count from the same
+# register. Only those lines are taken: write_sdc gives set_load without
+# units, which would read back 1,000 times too large.
+set effective_file [open [need $top_out/timing/$mode/$cell_corner/effective.sdc]]
+set port_delays {}
+foreach line [split [read $effective_file] "\n"] {
+  if {[regexp {^set_(input|output)_delay } $line]} { lappend port_delays $line }
+}
+close $effective_file
+if {![llength $port_delays]} { puts "FAIL flat_sta: no port delays in sign-off's effective.sdc"; exit 1 }
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk aclk}} { lappend data_inputs $port }
+}
+unset_input_delay $data_inputs
+unset_output_delay [all_outputs]
+foreach line $port_delays { eval $line }
+puts "flat $mode $corner: [llength $port_delays] port delays from sign-off's effective.sdc"
 set_propagated_clock [all_clocks]
 
 # FIGURES
