@@ -114,6 +114,17 @@ Closed:
   Worst setup +0.113 ns and hold +0.028 ns over both modes and all
   corners, power 230.4 mW at the workload, IR drop 0.741% (VDD) and
   0.731% (VSS), port skew 0.126 ns. `signoff/pending` is empty.
+- Flat timing (`make flat-sta`, `flow/flat/flat_sta.tcl`: sta on both
+  levels' sign-off netlists, the partitions' parasitics read with
+  `read_spef -path` for each instance) passes in both modes at the slow
+  and fast corners (`docs/reports/flat_sta.txt`, on `top-signoff-2` and
+  `chan-signoff`, commit `30f7b4f`). Worst setup +0.143 ns (func,
+  slow; hierarchical +0.113 ns) and hold +0.028 ns (fast; hierarchical
+  +0.028 ns); across a partition's edge setup +0.143 ns and hold +0.464 ns
+  (slow) and +0.118 ns (fast). The port delays come from sign-off's
+  resolved constraints (`effective.sdc`): read flat, `at_mean_arrival`
+  took its reference register inside `u_chan3`, 0.5 ns later, and the
+  `scan_out` ports read -0.055 ns of hold (`runs/top-route-16.rst`).
 - IR (R9): the partition drops by 0.509% and the top by 0.741% at the
   workload (limit 0.8% each); their sum at 1.25 x is 1.56% (limit 2.0%).
 - Project checks, each seen to fail on a bad input
@@ -136,20 +147,6 @@ Open, each with its reason:
   beam stream's port buffers stand under their pins; a soft blockage keeps
   the placer's logic out of the two rows north of `u_log1`, which hold
   spare groups.
-- Flat timing (`make flat-sta`, `flow/flat/flat_sta.tcl`: sta on both
-  levels' final netlists, the partitions' parasitics read with
-  `read_spef -path` for each instance) fails on hold at the top's
-  `scan_out` ports: -0.055 ns at func and shift, slow and fast
-  (`docs/reports/flat_sta.txt`, on `top-signoff-2` and `chan-signoff`).
-  The hierarchical run passes those ports by +0.119 ns (fast) and
-  +0.352 ns (slow). The port budgets come from `at_mean_arrival`, which
-  picks the register nearest the mean clock arrival; read flat, the mean
-  takes in the partitions' registers, which come later. A flat session at
-  func, slow, that prints the chosen reference shows it: clk's reference
-  is a register inside `u_chan3` (arrival 4.161 ns), where sign-off's is
-  `u_corr.store_p1_i[0]`, a top register. Elsewhere flat timing agrees:
-  worst setup +0.143 ns (func slow), and across a partition's edge setup
-  +0.143 ns and hold +0.464 ns (slow) and +0.118 ns (fast).
 - Clock balance at the top. The tree stage balances on placement
   estimates, which put clk's tree 0.6 ns longer than the extraction
   does. Once routed, the partitions' registers come 0.34 to 0.61 ns after
