@@ -156,7 +156,11 @@ Open, each with its reason:
 - Setup repair at the top strings `rebuffer` cells in series (42 on one
   path in run `top-route-16`); `flow/ptc_top/5_1b_repair.tcl` takes out
   every run of three or more and repairs again without new buffers.
-
+- The top's antenna repair runs after detailed routing (up to five rounds;
+  two left 0 antenna nets in run `top-route-17`), not at global route: in
+  runs `top-route-12` and `top-route-13` the repair's incremental route
+  stopped on the overflows over `u_log1`. With no overflow since run
+  `top-route-16`, repair at global route was not tried again.
 - Partition utilisation. The own check reads 60.5% on the final database
   against 52% +/- 3 points (54.3% placed). The clock tree (2,155 buffers),
   hold repair (about 500 delay cells, most on the SRAM data inputs, whose
