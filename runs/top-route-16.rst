@@ -146,3 +146,12 @@ worst setup +0.143 ns (func, slow) and hold +0.028 ns (fast), the same hold
 as the hierarchical run; across a partition's edge setup +0.143 ns, hold
 +0.464 ns (slow) and +0.118 ns (fast). ``tests/flow/flat_sta_fail.sh``
 still fails the script on a missing partition SPEF.
+
+Antennas that sign-off does not see: ``flow/common/strict_antenna.sh`` runs
+the kit's antenna deck on the top's GDS with a net counted as protected only
+by diode area over 0.16 um2 at each metal step. It marks 6 cell inputs (12
+gate polygons) over the ratio of 200: 4 inside ``u_chan0`` by its west link
+pins (247 to 305), one SRAM input of ``u_log1`` (204.8) and one gate in the
+top region (200.8) (``docs/reports/ptc_top_antenna_strict.txt``). The
+partition's abstract carries no antenna values, so sign-off's ``antenna``
+check and the flow's repair do not see the gates behind its pins.

@@ -161,6 +161,15 @@ Open, each with its reason:
   runs `top-route-12` and `top-route-13` the repair's incremental route
   stopped on the overflows over `u_log1`. With no overflow since run
   `top-route-16`, repair at global route was not tried again.
+- Antennas that `signoff` does not see. The kit's antenna deck with diodes
+  counted strictly (`flow/common/strict_antenna.sh` on the top's GDS,
+  `docs/reports/ptc_top_antenna_strict.txt`, run `top-route-17`) marks 6
+  cell inputs (12 gate polygons) over the ratio of 200: 4 inside `u_chan0` by its west link pins
+  (247 to 305, of which Metal3 gives 226 to 279), one SRAM input of `u_log1` (204.8) and one gate in the top region
+  (200.8). `signoff`'s `antenna` check passes, since the partition's
+  abstract carries no antenna values. A diode on the partition's side of
+  each link pin, or antenna values in a run-time copy of the abstract,
+  would let the flow repair them; neither is done.
 - Partition utilisation. The own check reads 60.5% on the final database
   against 52% +/- 3 points (54.3% placed). The clock tree (2,155 buffers),
   hold repair (about 500 delay cells, most on the SRAM data inputs, whose
