@@ -154,4 +154,9 @@ gate polygons) over the ratio of 200: 4 inside ``u_chan0`` by its west link
 pins (247 to 305), one SRAM input of ``u_log1`` (204.8) and one gate in the
 top region (200.8) (``docs/reports/ptc_top_antenna_strict.txt``). The
 partition's abstract carries no antenna values, so sign-off's ``antenna``
-check and the flow's repair do not see the gates behind its pins.
+check and the flow's repair do not see the gates behind its pins. The 4
+inside ``u_chan0`` are the partition's hold delay cells
+(``sg13g2_dlygate4sd3_1``) on ``w_dn_data[34]``, ``[38]``, ``[43]`` and
+``[47]``. Each of those nets has an ``sg13g2_antennanp`` beside its pin at
+the top (lvs passes with it), which the strict run does not count on them;
+why is not diagnosed.

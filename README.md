@@ -166,8 +166,12 @@ Open, each with its reason:
   `docs/reports/ptc_top_antenna_strict.txt`, run `top-route-17`) marks 6
   cell inputs (12 gate polygons) over the ratio of 200: 4 inside `u_chan0` by its west link pins
   (247 to 305, of which Metal3 gives 226 to 279), one SRAM input of `u_log1` (204.8) and one gate in the top region
-  (200.8). `signoff`'s `antenna` check passes, since the partition's
-  abstract carries no antenna values. A diode on the partition's side of
+  (200.8). The 4 in `u_chan0` are its hold delay cells
+  (`sg13g2_dlygate4sd3_1`) on `w_dn_data[34]`, `[38]`, `[43]` and `[47]`;
+  each of those nets has an `sg13g2_antennanp` beside its pin at the top,
+  which the strict run does not count on them (not diagnosed further).
+  `signoff`'s `antenna` check passes, since the partition's abstract
+  carries no antenna values. A diode on the partition's side of
   each link pin, or antenna values in a run-time copy of the abstract,
   would let the flow repair them; neither is done.
 - Partition utilisation. The own check reads 60.5% on the final database
