@@ -233,6 +233,7 @@ Other targets:
 | `make chan-cts`, `make chan-groute`, `make chan-droute` | the partition's clock tree, global route and detailed route |
 | `make top-cts`, `make top-groute`, `make top-droute`, `make ptc_top-final` | the top's clock tree, routes, fill and GDS |
 | `make flat-sta` | flat timing over both levels' sign-off netlists and parasitics |
+| `flow/common/strict_antenna.sh GDS TOP OUT` | the kit's antenna deck with diodes counted strictly, on a GDS; lists the marked gates |
 | `make top-place`, `make top-report` | the top through placement and its placed report |
 | `make chan-early`, `make top-early` | `signoff run --early` on each level |
 
