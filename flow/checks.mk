@@ -66,11 +66,16 @@ define one_check
 	exit $$status
 endef
 
-.PHONY: check-chan-physical check-top-physical
+.PHONY: check-chan-physical check-top-physical check-top-layout
 check-chan-physical:
 	$(call physical_checks,ptc_chan,CHECK_DB=$(CHAN_CHECK_DB) SKEW_LIMIT_NS=$(CHAN_SKEW_LIMIT_NS),$(CHAN_CHECK_CORNER_SPEF))
 
+# At the top the supply taps' currents come last, after every other check.
 check-top-physical:
+	@status=0; $(MAKE) --no-print-directory check-top-layout || status=1; \
+	$(MAKE) --no-print-directory check-top-taps || status=1; exit $$status
+
+check-top-layout:
 	$(call physical_checks,ptc_top,CHECK_DB=$(TOP_CHECK_DB) CHECK_PARASITICS=$(TOP_CHECK_PARASITICS) \
 	  CHAN_LEF=$(TOP_CHECK_CHAN_LEF) SKEW_LIMIT_NS=$(TOP_SKEW_LIMIT_NS) BALANCE_LIMIT_NS=$(TOP_BALANCE_LIMIT_NS),$(if \
 	  $(TOP_CHECK_PARASITICS),,$(TOP_CHECK_CORNER_SPEF)))
@@ -104,3 +109,11 @@ check-chan-antenna:
 check-top-antenna:
 	$(call one_check,ptc_top_antenna,ANTENNA_THREADS=$(CHECKS_THREADS) taskset -c $(CHECKS_CPUS) \
 	  flow/checks/antenna_deck.sh $(TOP_CHECK_GDS) ptc_top $(CHECKS_BUILD)/ptc_top_antenna)
+
+# SUPPLY TAPS
+# The current from each of the top's taps in sign-off's static IR solution,
+# which must add up to the rail's current.
+TOP_CHECK_IR ?= build/signoff/ptc_top/ir
+.PHONY: check-top-taps
+check-top-taps:
+	$(call one_check,ptc_top_taps,taskset -c $(CHECKS_CPUS) $(PYTHON_EXE) flow/checks/tap_currents.py $(TOP_CHECK_IR) 5 VDD VSS)

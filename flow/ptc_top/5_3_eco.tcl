@@ -50,6 +50,103 @@ set snapshot [eco_snapshot]
 remove_fillers
 global_route -start_incremental
 eco_gate_scan_outputs
+
+# CLOCK GROUP BALANCE
+# The tree stage balances the six clock groups on estimated clock wires, and
+# the routed wires move them apart (0.31 ns at global route, run
+# top-route-19). Each group has a chain of sg13g2_buf_4 at its root, 0.17 ns
+# a buffer at the slow corner: the latest group's chain gives up a buffer, or
+# the earliest group's gains one, whichever narrows the spread more, while the
+# spread is over 0.12 ns. New nets have no parasitics until the round's own
+# extraction, so the moves are counted from the step and applied together.
+proc group_means {} {
+  set latency [chan_latency slow]
+  set means [list clk [mean [lmap pin [own_clock_pins clk] { get_property $pin arrival_max_rise }]] \
+    aclk [mean [lmap pin [own_clock_pins aclk] { get_property $pin arrival_max_rise }]]]
+  foreach name $::chan_insts {
+    lappend means $name [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $latency}]
+  }
+  return $means
+}
+
+proc chain_prefix {group} {
+  if {[string match u_chan* $group]} { return clk_delay_$group }
+  return [dict get {clk clk_delay_top aclk aclk_delay} $group]
+}
+
+proc chain_cells {group} {
+  return [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] [chain_prefix $group]_*]
+}
+
+proc spread {means} {
+  return [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+}
+
+set balance_step 0.17
+set means [group_means]
+puts "ECO: clock groups [join [lmap {group value} $means {format "%s %.3f" $group $value}] ", "] ns, spread [format %.3f [spread $means]] ns"
+set moves {}
+set removable {}
+foreach {group value} $means { dict set removable $group [llength [chain_cells $group]] }
+while {[spread $means] > 0.12 && [llength $moves] < 6} {
+  set sorted [lsort -real -stride 2 -index 1 $means]
+  lassign [lrange $sorted 0 1] early_group early_value
+  lassign [lrange $sorted end-1 end] late_group late_value
+  set best ""
+  set best_spread [expr {[spread $means] - 0.01}]
+  if {[dict get $removable $late_group] > 0} {
+    set trial [dict replace $means $late_group [expr {$late_value - $balance_step}]]
+    if {[spread $trial] < $best_spread} {
+      set best [list $late_group -1]
+      set best_spread [spread $trial]
+    }
+  }
+  set trial [dict replace $means $early_group [expr {$early_value + $balance_step}]]
+  if {[spread $trial] < $best_spread} { set best [list $early_group 1] }
+  if {$best eq ""} break
+  lassign $best group change
+  dict set means $group [expr {[dict get $means $group] + $change * $balance_step}]
+  if {$change < 0} { dict incr removable $group -1 }
+  lappend moves $best
+}
+puts "ECO: clock group moves [expr {[llength $moves] ? $moves : "none"}], spread [format %.3f [spread $means]] ns expected"
+
+set block [ord::get_db_block]
+set added 0
+foreach move $moves {
+  lassign $move group change
+  set cells [lsort -dictionary [chain_cells $group]]
+  if {$change < 0} {
+    # Its loads go to its input net.
+    set inst [$block findInst [lindex $cells end]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  } else {
+    # Behind the chain's first cell, taking its loads.
+    set first [$block findInst [lindex $cells 0]]
+    set output [[$first findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $first} { lappend loads $iterm }
+    }
+    lassign [$first getLocation] x y
+    set name [chain_prefix $group]_${eco_out}_$added
+    lassign [eco_clock_cell sg13g2_buf_4 $name [expr {$x + 4 * [$block getDbUnitsPerMicron]}] $y] inst net
+    [$inst findITerm A] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr added
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 
 # Setup repair without new buffers and without taking any out: both build a
