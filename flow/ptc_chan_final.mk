@@ -5,9 +5,9 @@
 include flow/common/final.mk
 
 CHAN_FINAL ?= build/ptc_chan
-# The final stages take the last ECO round's database; each round routes
-# only the nets that its repair touched.
-CHAN_ROUTED ?= $(CHAN_ROUTE_BUILD)/5_5_eco.odb
+# The final stages take the clock balance's database, the last of the
+# rounds that route only the nets they touch.
+CHAN_ROUTED ?= $(CHAN_ROUTE_BUILD)/5_6_clock_balance.odb
 $(eval $(call final_stage,ptc_chan,$(CHAN_ROUTED),$(CHAN_FINAL),,,$(CHAN_ROUTE_CPUS)))
 
 CHAN_FINAL_VIEWS = $(CHAN_BUILD)/views/ptc_chan_slow.lib $(CHAN_BUILD)/views/ptc_chan_typ.lib \

@@ -20,7 +20,7 @@ endef
 chan-cts: $(CHAN_ROUTE_BUILD)/4_1_cts.odb
 chan-groute: $(CHAN_ROUTE_BUILD)/5_1_global_route.odb
 chan-droute: $(CHAN_ROUTE_BUILD)/5_2_detail_route.odb
-chan-eco: $(CHAN_ROUTE_BUILD)/5_5_eco.odb
+chan-eco: $(CHAN_ROUTE_BUILD)/5_6_clock_balance.odb
 
 $(eval $(call chan_route_stage,4_1_cts,$(CHAN_BUILD)/3_3_detail_place.odb))
 $(eval $(call chan_route_stage,5_1_global_route,$(CHAN_ROUTE_BUILD)/4_1_cts.odb))
@@ -43,3 +43,15 @@ endef
 $(eval $(call chan_eco_round,5_2_detail_route,5_3_eco))
 $(eval $(call chan_eco_round,5_3_eco,5_4_eco))
 $(eval $(call chan_eco_round,5_4_eco,5_5_eco))
+
+# CLOCK BALANCE
+# Clock tree pins move to other tree nets on the parasitics of a tree whose
+# every net is routed, then the round's repairs follow.
+$(CHAN_ROUTE_BUILD)/stamps/5_6_clock_balance.sha: $(CHAN_ROUTE_BUILD)/5_5_eco.odb $(CHAN_FLOW)/5_6_clock_balance.tcl \
+    $(CHAN_FLOW)/clock_balance.tcl $(CHAN_ROUTE_COMMON) flow/common/eco.tcl chan-force
+	$(chan_stamp)
+$(CHAN_ROUTE_BUILD)/5_6_clock_balance.odb: $(CHAN_ROUTE_BUILD)/stamps/5_6_clock_balance.sha
+	mkdir -p $(CHAN_ROUTE_BUILD)/logs
+	ECO_PARASITICS=1 $(CHAN_ROUTE_OPENROAD) -exit -log $(CHAN_ROUTE_BUILD)/logs/5_6_clock_balance_parasitics.log \
+	  $(CHAN_FLOW)/5_6_clock_balance.tcl
+	$(CHAN_ROUTE_OPENROAD) -exit -log $(CHAN_ROUTE_BUILD)/logs/5_6_clock_balance.log $(CHAN_FLOW)/5_6_clock_balance.tcl

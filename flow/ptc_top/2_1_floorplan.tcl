@@ -168,15 +168,10 @@ foreach inst [list $log0 $log1] {
 
 # BEAM COLUMN
 # The column west of u_log1 carries the beam stream's 194 nets from the north
-# edge down to the logic. Its north ten rows hold their port buffers, which
-# the spare stage places under their pins; the rest of the column is kept
-# free of cells, so that its tracks serve those nets. Open to the placer,
-# the beam registers filled the column to 84% (96% with the clock tree),
-# pushed 66 port buffers into the rows above u_log1, and global route
-# overflowed by 1,869 over the log (run top-fp2). With six rows, hold buffers
-# and antenna diodes pushed port buffers into those rows again, 63 gcells
-# overflowed over the log, and three buffers found no legal place (run
-# top-fp3).
+# edge down to the logic, so it is kept free of cells but for its north ten
+# rows, which take hold buffers and antenna diodes. Open to the placer, the
+# beam registers filled the column to 84% (96% with the clock tree) and
+# global route overflowed by 1,869 over the log (run top-fp2).
 set beam_pocket [expr {10 * $row_height}]
 odb::dbBlockage_create $block 0 [dbu [expr {[um [[$log1 getBBox] yMin]] - $halo_pin}]] \
   [dbu [expr {[um [[$log1 getBBox] xMin]] - $halo_side}]] [dbu [expr {$die_height - $rail_margin - $beam_pocket}]]

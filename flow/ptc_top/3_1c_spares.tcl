@@ -152,53 +152,27 @@ puts [format "spares: %d groups, %.0f um2 = %.2f%% of %.0f um2 of logic; farthes
   $k [expr {$k * $group_area}] [expr {100.0 * $k * $group_area / $logic_area}] $logic_area $x $y $distance]
 
 # BEAM PORT BUFFERS
-# The beam stream's port buffers go to the top rows of the pocket west of
-# u_log1, in the order of their pins, where detailed placement finds them
-# legal. Left to the placer, 42 of them were legalised into the rows above
-# u_log1, and their nets crossed the log (run top-fp3).
-set north_log ""
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "ptc_chan"} continue
-  if {$north_log eq "" || [[$inst getBBox] yMin] > [[$north_log getBBox] yMin]} { set north_log $inst }
-}
-set pocket_x1 [expr {[[$north_log getBBox] xMin] - [ord::microns_to_dbu 20.0]}]
-set buffers {}
+# Each of the beam stream's port buffers is a sg13g2_buf_4 beside the
+# register that drives it, south of the column, so that the 250 to 450 um of
+# wire up the column hangs on the buffer's output and its pin. In the pocket
+# under the pins, that wire ended on a sg13g2_buf_1 input instead, and its
+# antenna ratio on Metal4 (up to 261 against 200) came back after every
+# round of diodes (run top-route-19).
+set moved 0
 foreach bterm [$block getBTerms] {
-  if {![string match beam_* [$bterm getName]]} continue
+  if {![string match beam_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
   set iterms [[$bterm getNet] getITerms]
   if {[llength $iterms] != 1} { error "[$bterm getName] reaches [llength $iterms] cell pins, not its port buffer alone" }
-  lappend buffers [list [[lindex $iterms 0] getInst] [[$bterm getBBox] xMin]]
+  set buffer [[lindex $iterms 0] getInst]
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} { error "no driver for the port buffer of [$bterm getName]" }
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+  lassign [$driver getAvgXY] - x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
 }
-set row_orients [dict create]
-foreach row [$block getRows] { dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient] }
-
-# Round robin over the rows, each at its pin's x scaled to the pocket's
-# width, so that a pin's net runs straight down to its buffer.
-set row_height [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]
-set site_width [[[[ord::get_db] findMaster sg13g2_inv_1] getSite] getWidth]
-set buffers [lsort -integer -index 1 $buffers]
-set buffer_width 0
-foreach entry $buffers { incr buffer_width [[[lindex $entry 0] getMaster] getWidth] }
-set rows [expr {int(ceil(double($buffer_width) / ($pocket_x1 - [$core xMin]))) + 1}]
-set pins_x1 [tcl::mathfunc::max {*}[lmap entry $buffers {lindex $entry 1}]]
-set scale [expr {double($pocket_x1 - [$core xMin]) / $pins_x1}]
-set row_ends [lrepeat $rows [$core xMin]]
-set index 0
-foreach entry $buffers {
-  lassign $entry inst pin_x
-  set row [expr {$index % $rows}]
-  set width [[$inst getMaster] getWidth]
-  set x [expr {max([lindex $row_ends $row], [$core xMin] + int($pin_x * $scale / $site_width) * $site_width)}]
-  set x [expr {min($x, $pocket_x1 - $width)}]
-  set row_y [expr {[$core yMax] - ($row + 1) * $row_height}]
-  $inst setOrient [dict get $row_orients $row_y]
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus PLACED
-  lset row_ends $row [expr {$x + $width}]
-  incr index
-}
-puts [format "beam port buffers: %d in %d rows from %.2f um up, west of %.2f um" [llength $buffers] $rows \
-  [ord::dbu_to_microns [expr {[$core yMax] - $rows * $row_height}]] [ord::dbu_to_microns $pocket_x1]]
+puts "beam port buffers: $moved sg13g2_buf_4 beside their drivers"
 
 # Supplies first: global_connect skips dont_touch instances.
 global_connect
