@@ -109,6 +109,14 @@ set pair_width 8.0
 set column_offset [expr {fmod($region_width + ($channel - $pair_width) / 2, $column_pitch)}]
 add_pdn_stripe -grid grid -layer TopMetal1 -width 3.0 -spacing 2.0 -pitch $column_pitch -offset $column_offset \
   -starts_with POWER
+# The top region's cells draw their current up to 1,000 um of TopMetal1 from
+# the bus, and with one pair every 58 um its drop reached 1.03% on VSS against
+# 0.8% (sign-off's ir, top20_check). A second set of pairs halves the pitch
+# over the region; TopMetal1 carried 3% of the signal routing there.
+set region_offset [expr {$column_offset + $column_pitch / 2}]
+set region_pairs [expr {int(floor(($region_width - $pair_width - $region_offset) / $column_pitch)) + 1}]
+add_pdn_stripe -grid grid -layer TopMetal1 -width 3.0 -spacing 2.0 -pitch $column_pitch -offset $region_offset \
+  -number_of_straps $region_pairs -starts_with POWER
 # pdngen centres each stripe on the core's lower edge plus its offset, but
 # refuses an offset within a stripe's width of the core's top: given as the
 # lower edge, every line lies half its width south of the figures above
@@ -121,7 +129,8 @@ foreach line [concat [lmap {net_name line} $bus_lines {list $net_name {*}$line}]
 }
 add_pdn_connect -grid grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid grid -layers {TopMetal1 TopMetal2}
-puts [format "TopMetal1 pairs every %.2f um from %.2f um" $column_pitch $column_offset]
+puts [format "TopMetal1 pairs every %.2f um from %.2f um, %d more over the region from %.2f um" $column_pitch \
+  $column_offset $region_pairs $region_offset]
 
 # LOG SRAMS
 # Their VDD!, VDDARRAY! and VSS! pins run north-south on Metal4: Metal5 straps
@@ -193,7 +202,9 @@ proc via_top_layer {box} {
   return [[[$box getBlockVia] getTopLayer] getName]
 }
 
-foreach {net_name positions width} [list VDD $vdd_x 20.0 VSS $vss_x 12.0] {
+# Both nets' stubs are 20 um wide: at 12 um, the VSS stub beside the region
+# (73 um from its bus to the edge) carried 4 mV of the region's drop.
+foreach {net_name positions width} [list VDD $vdd_x 20.0 VSS $vss_x 20.0] {
   set net [$block findNet $net_name]
   set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
   set bus_low [dbu [lindex [dict get $bus_lines $net_name] 0]]
@@ -202,8 +213,8 @@ foreach {net_name positions width} [list VDD $vdd_x 20.0 VSS $vss_x 12.0] {
   $bterm setIoType INOUT
   $bterm setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
   foreach x $positions {
-    set x0 [expr {$x - [dbu [expr {$width / 2}]]}]
-    set x1 [expr {$x + [dbu [expr {$width / 2}]]}]
+    set x1 [expr {min($x + [dbu [expr {$width / 2}]], [$die xMax])}]
+    set x0 [expr {$x1 - [dbu $width]}]
     set cut0 [expr {$x0 - [dbu 5.0]}]
     set cut1 [expr {$x1 + [dbu 5.0]}]
     foreach swire [$other getSWires] {
