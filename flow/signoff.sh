@@ -8,15 +8,19 @@ cd "$(dirname "$0")/.."
 out=build/signoff_run
 mkdir -p "$out"
 : > "$out/times.txt"
-failed=0
 
 step() {
   name=$1
   shift
   start=$(date +%s)
-  if "$@" > "$out/$name.log" 2>&1; then result=PASS; else result=FAIL; failed=1; fi
+  if "$@" > "$out/$name.log" 2>&1; then result=PASS; else result=FAIL; fi
   printf '%-24s %6d s  %s\n' "$name" $(($(date +%s) - start)) "$result" | tee -a "$out/times.txt"
   [ "$result" = PASS ]
+}
+
+# SIGNOFF OPEN exits 0, so a level's verdict is read from its log.
+signed_off() {
+  grep -q "^SIGNOFF PASS" "$out/$1-signoff.log" || { echo "$1 is not signed off" | tee -a "$out/times.txt"; return 1; }
 }
 
 # PARTITION
@@ -25,35 +29,36 @@ step chan-flow make chan-views ptc_chan-final ptc_chan-density || {
   exit 1
 }
 
-# PARTITION SIGN-OFF BESIDE THE TOP'S FLOW
-# SIGNOFF OPEN exits 0, so each level's verdict is read from its log.
-(step chan-signoff taskset -c 0-5 signoff run signoff/ptc_chan.toml -j 6; echo $? > "$out/chan-signoff.status") &
+# PARTITION SIGN-OFF AND SCRIPTS BESIDE THE TOP'S FLOW
+(
+  step chan-signoff taskset -c 0-5 signoff run signoff/ptc_chan.toml -j 6
+  signed_off chan
+  step chan-scan-flush tests/scan/flush.sh ptc_chan build/ptc_chan/final.odb
+  step chan-xprop make check-chan-xprop
+  step chan-physical make check-chan-physical
+  step chan-tm2 make check-chan-tm2
+  step chan-antenna-deck make check-chan-antenna
+) &
 step top-flow make top-eco ptc_top-final ptc_top-density
 top_flow=$?
 wait
-chan_status=$(cat "$out/chan-signoff.status")
-grep -q "SIGNOFF PASS" "$out/chan-signoff.log" || chan_status=1
-[ "$chan_status" = 0 ] || { failed=1; echo "ptc_chan is not signed off"; }
 
-# TOP SIGN-OFF
+# TOP SIGN-OFF AND SCRIPTS
+# The kit's antenna deck takes longest, so it runs on cores of its own beside
+# the rest.
 if [ "$top_flow" = 0 ]; then
   step top-signoff signoff run signoff/ptc_top.toml -j 12
-  grep -q "SIGNOFF PASS" "$out/top-signoff.log" || { failed=1; echo "ptc_top is not signed off"; }
+  signed_off top
 fi
-
-# PROJECT SCRIPTS
-step chan-scan-flush tests/scan/flush.sh ptc_chan build/ptc_chan/final.odb
+(step top-antenna-deck make check-top-antenna CHECKS_CPUS=2-3) &
 step top-scan-flush tests/scan/flush.sh ptc_top build/ptc_top/final.odb build/ptc_chan/final.odb
-step chan-xprop make check-chan-xprop
 step top-xprop make check-top-xprop
 step flat-sta make flat-sta
-step chan-physical make check-chan-physical
 step top-physical make check-top-physical
-step chan-tm2 make check-chan-tm2
 step top-tm2 make check-top-tm2
-step chan-antenna-deck make check-chan-antenna
-step top-antenna-deck make check-top-antenna
+wait
 
-if [ "$failed" = 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi
+if grep -q "FAIL\|not signed off" "$out/times.txt"; then verdict=FAIL; else verdict=PASS; fi
+echo "make signoff: $verdict"
 cat "$out/times.txt"
-exit $failed
+[ "$verdict" = PASS ]
