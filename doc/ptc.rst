@@ -741,20 +741,21 @@ the logs. ``adcN_data`` is on the south edge under partition N's own
 beam column and ``u_log1``'s west halo (x = 0 to 107.52 um), on Metal2 and
 Metal4 at 0.96 um, which gives 224 places.
 
-Each beam pin has a port buffer (``sg13g2_buf_1``, 194 in all, 1,408 um2).
-They stand in the top six rows of the beam pocket in the order of their
-pins, round robin over the rows, each at its pin's x scaled to the pocket's
-width, so that a pin's net runs straight down. The other four rows leave
-room for hold buffers and antenna diodes. The beam stream's output registers stand in
-the band's north-west corner, so a net from a register to its port buffer
-runs at most 240 um up the column and 110 um across. The rest of the column
-holds no cells, so that its tracks serve these nets. Left open to the
-placer, the column filled with beam registers, which pushed port buffers
-into the rows above ``u_log1``, and their nets crossed the log.
+Each beam output has a port buffer (``sg13g2_buf_4``, 193 in all), placed
+beside the register that drives it, at the band's north-west corner. The
+wire from there up the column, at most 240 um up and 110 um across, hangs on
+the buffer's output and its pin, where no gate can collect charge. With
+``sg13g2_buf_1`` port buffers in the pocket under the pins, that wire ended
+on a buffer input instead, and its antenna ratio on Metal4 (up to 261
+against 200) came back after every round of diodes (run ``top-route-19``).
+The pocket's ten rows now take hold buffers and antenna diodes. The rest of
+the column holds no cells, so that its tracks serve these nets. Left open to
+the placer, the column filled with beam registers, and global route
+overflowed over ``u_log1``.
 
 The port budget is 3.8 ns outside, which leaves 8.505 - 3.8 - 0.25 =
 4.455 ns inside from the mean clock arrival. An output path is a clock to
-output delay, about 350 um of wire and one buffer into 20 fF. ``beam_tready``
+output delay, one buffer and about 350 um of wire into 20 fF. ``beam_tready``
 has the same 4.455 ns from its pin through its port buffer and 350 um of wire
 to the buffer's advance logic. The beam stream takes its data from the link
 endpoint at the band's east edge over about 850 um, register to register.
@@ -967,6 +968,20 @@ insertion delay. Removing it and moving the gates further up lowered the
 mean insertion by 0.3 to 0.6 ns in trials at placement, but the skew rose
 to between 0.9 and 1.8 ns, since a gate can only join a net with room for
 one more load.
+
+The first ECO round gives every gate that drives flops a ``sg13g2_buf_4``
+leaf beside it, for the clock-pin slew, and that leaf adds 0.15 to 0.24 ns
+to its flops only. The gate moves above were chosen on placement estimates
+before it existed, so on the routed tree the FIR's lane flops set both ends
+of the spread (2.139 to 2.693 ns at the slow corner, against 2.268 to
+2.675 ns for every other flop). A clock balance round after the ECO rounds
+(``flow/ptc_chan/5_6_clock_balance.tcl``) therefore works on the routed and
+extracted tree. It takes the unit (a gate, an ungated leaf buffer or an
+SRAM clock pin) that holds the earliest or the latest flop and joins it to
+another net of the ungated tree with fewer than 8 loads within 120 um,
+whose arrival brings its flops nearest the mean, until the spread is
+0.30 ns or no move helps. Only pins change, so only the two nets of each
+move are routed again, and the round's hold repair follows.
 
 DFT
 ---
