@@ -206,7 +206,7 @@ The chip's routing must therefore not cross the block on any layer, and the
 chip's fill must leave the outline alone. The placement blockages of the
 top are internal to the block: the logs' halos, a soft blockage that keeps
 the two rows above ``u_log1`` for spare groups, and the beam column below
-its pocket of port buffers.
+its pocket of ten rows.
 
 ``make handoff`` writes the chip's views of both levels into
 ``build/handoff/`` from the signed-off databases, and reads each back. For
@@ -225,9 +225,9 @@ metal, so each tap is a stub of its own net that runs from its bus line
 north to the die edge. The tap's pin is the stub's northern 10 um, at
 y = 1,267.64 to 1,277.64 um. The VDD stubs are 20 um wide and start at the
 VDD bus (y = 1,229.74 um), one over the middle of the top region and one
-over the middle of each partition. The VSS stubs are 12 um wide and start at
-the VSS bus (y = 1,204.74 um), one over the middle of each channel and one
-over the middle of the east strip. Where a stub crosses a TopMetal2 line of
+over the middle of each partition. The VSS stubs are also 20 um wide and
+start at the VSS bus (y = 1,204.74 um), one over the middle of each channel
+and one over the east strip, flush with the east edge. Where a stub crosses a TopMetal2 line of
 the other net, that line is cut 5 um clear on each side. The VSS stubs
 therefore cut the VDD bus into five pieces, one over the top region and one
 over each partition, and each piece keeps the VDD tap above it.
@@ -240,19 +240,19 @@ over each partition, and each piece keeps the VDD tap above it.
      - VSS x (um)
    * - 1
      - 446.00 to 466.00
-     - 915.84 to 927.84
+     - 911.84 to 931.84
    * - 2
      - 1,609.76 to 1,629.76
-     - 2,311.68 to 2,323.68
+     - 2,307.68 to 2,327.68
    * - 3
      - 3,005.60 to 3,025.60
-     - 3,707.52 to 3,719.52
+     - 3,703.52 to 3,723.52
    * - 4
      - 4,401.44 to 4,421.44
-     - 5,103.36 to 5,115.36
+     - 5,099.36 to 5,119.36
    * - 5
      - 5,797.28 to 5,817.28
-     - 6,499.20 to 6,511.20
+     - 6,495.04 to 6,515.04
 
 The chip's grid must join every one of the ten taps on TopMetal2 from the
 north edge, each with its own net and with a connection as wide as the tap.

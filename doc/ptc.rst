@@ -855,7 +855,9 @@ Supply
      - place (um)
    * - core straps
      - TopMetal1, pairs of 3 um lines 2 um apart
-     - every 58.16 from x = 45.44, one pair in the middle of each channel
+     - every 58.16 from x = 45.44, one pair in the middle of each channel,
+       and over the top region a second set every 58.16 from x = 74.52 (15
+       pairs)
    * - VSS bus
      - TopMetal2, 19 um
      - y = 1,204.74 to 1,223.74, over the partitions' TopMetal1 supply pins
@@ -871,10 +873,11 @@ Supply
      - x = 446 to 466 over the top region, and over the middle of each
        partition (1,609.76, 3,005.60, 4,401.44 and 5,797.28 to 20 um more)
    * - VSS taps
-     - TopMetal2 stubs 12 um wide from the VSS bus to the north edge, the pin
+     - TopMetal2 stubs 20 um wide from the VSS bus to the north edge, the pin
        on their northern 10 um
-     - over the middle of each channel and of the east strip (x = 915.84,
-       2,311.68, 3,707.52, 5,103.36 and 6,499.20 to 12 um more)
+     - over the middle of each channel (x = 911.84, 2,307.68, 3,703.52 and
+       5,099.36 to 20 um more) and over the east strip, flush with the east
+       edge (6,495.04 to 6,515.04)
    * - log supply
      - Metal5 straps over each log every four rows, joined to its Metal4
        supply pins and to the TopMetal1 straps
@@ -885,6 +888,16 @@ keep at least 5 um apart (the kit's TM2.bR). The two bus lines run the whole
 die 6 um apart, and the VDD bus is 13.72 um from the strip's VSS line. The
 strip lines are under 5 um wide, so their 2.5 um gap is outside the rule.
 The floorplan stage measures every pair of lines against it.
+
+The top region draws its current from the bus over up to 1,000 um of
+TopMetal1. With one pair of straps every 58.16 um and 12 um VSS stubs, its
+drop at the workload was 1.03% on VSS and 0.86% on VDD against the 0.8%
+that a level is allowed (sign-off's ir in run ``top20_check``), and the
+stub beside the region carried about 4 mV of it. The second set of pairs
+over the region and the wider VSS stubs took the drop of the same power
+map on the placed database down by 34% (VSS) and 41% (VDD). TopMetal1
+carried 3% of the signal routing in that run, so the pairs cost no tracks
+that the router needed.
 
 TopMetal2 is the top layer, so the chip can join a tap only from the north
 edge, on TopMetal2. Each tap is therefore a stub of its own net that runs from
