@@ -39,3 +39,6 @@ top-fp2,ptc_top,dac4e43,5_1_global_route,+0.297,0.000,-0.014,1869 (over u_log1),
 top-fp3,ptc_top,dac4e43,5_1b_repair,-0.218,-0.433,+0.074,0,,,ten-row beam pocket; antenna repair at global route: 130 nets to 0
 top-route-18,ptc_top,dac4e43,5_2_detail_route (stopped in the first antenna round),-0.194 (global route),,+0.081 (global route),0,238 to 827 (router; not converging),,six-row pocket; taps as stubs; partition of chan-route-6
 chan-signoff-3,ptc_chan,dac4e43,signoff run (whole; after three ECO rounds; commit daf4694),+0.168 (func slow),0.000,+0.057,0,0 (drc),764305 (cell area),SIGNOFF PASS: 29 checks; power 42.0 mW; clock network 12.56 mW; IR 0.443%
+top-route-19,ptc_top,dac4e43,5_2_detail_route (stopped in the fourth antenna round),-0.425 (global route),,+0.079 (global route),0,0 after routing; antenna nets 24 then 7 5 10 (not converging),,ten-row pocket; beam port buffers (sg13g2_buf_1) under their pins; partition of chan-route-6
+top-route-20,ptc_top,dac4e43,5_4_eco (two ECO rounds),+0.207 (flow extraction; sign-off scaling),0.000,+0.062,0,0 (antenna 8 then 0 after two rounds),542172 (cell area),beam port buffers (sg13g2_buf_4) beside their drivers; clock groups 0.220 to 0.143 ns by the ECO; partition of chan-route-6; sign-off layout and timing in top20_check: IR 1.03% (VSS) over 0.8%
+chan-route-7,ptc_chan,dac4e43,5_6_clock_balance (after the three ECO rounds of chan-route-6),+0.301 (flow extraction; sign-off scaling),0.000,+0.017,0,0,,clock balance round: 38 clock pins moved; skew at slow 0.554 to 0.463 ns; 77 nets routed again
