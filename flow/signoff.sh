@@ -29,27 +29,32 @@ step chan-flow make chan-views ptc_chan-final ptc_chan-density || {
   exit 1
 }
 
-# PARTITION SIGN-OFF AND SCRIPTS BESIDE THE TOP'S FLOW
+# PARTITION SIGN-OFF BESIDE THE TOP'S FLOW
 (
   step chan-signoff taskset -c 0-5 signoff run signoff/ptc_chan.toml -j 6
   signed_off chan
+) &
+chan_signoff=$!
+step top-flow make top-eco ptc_top-final ptc_top-density
+top_flow=$?
+wait $chan_signoff
+
+# PARTITION SCRIPTS BESIDE THE TOP'S SIGN-OFF
+(
   step chan-scan-flush tests/scan/flush.sh ptc_chan build/ptc_chan/final.odb
   step chan-xprop make check-chan-xprop
   step chan-physical make check-chan-physical
   step chan-tm2 make check-chan-tm2
   step chan-antenna-deck make check-chan-antenna
 ) &
-step top-flow make top-eco ptc_top-final ptc_top-density
-top_flow=$?
-wait
-
-# TOP SIGN-OFF AND SCRIPTS
-# The kit's antenna deck takes longest, so it runs on cores of its own beside
-# the rest.
 if [ "$top_flow" = 0 ]; then
   step top-signoff signoff run signoff/ptc_top.toml -j 12
   signed_off top
 fi
+
+# TOP SCRIPTS
+# The kit's antenna deck takes longest, so it runs on cores of its own beside
+# the rest.
 (step top-antenna-deck make check-top-antenna CHECKS_CPUS=2-3) &
 step top-scan-flush tests/scan/flush.sh ptc_top build/ptc_top/final.odb build/ptc_chan/final.odb
 step top-xprop make check-top-xprop

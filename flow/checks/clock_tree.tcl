@@ -233,6 +233,20 @@ if {$level eq "ptc_top"} {
   }
 }
 
+# PATHS BETWEEN THE CLOCKS
+# The worst path each way between clk and aclk in the functional mode: the
+# room for a phase error between their pins.
+if {$level eq "ptc_top" && $mode eq "func"} {
+  set check_type [dict get {slow max fast min} $corner]
+  foreach {from to} {clk aclk aclk clk} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check_type]
+    if {![llength $paths]} { abort "no $check_type path from $from to $to" }
+    set path [lindex $paths 0]
+    puts [format "%s to %s, %s: slack %.3f ns, %s to %s" $from $to [dict get {max setup min hold} $check_type] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # GROUP BALANCE
 # At the top, on the slow corner in the functional mode, the mean insertion of
 # the top's clk and aclk registers and of each partition's registers.

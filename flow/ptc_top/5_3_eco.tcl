@@ -83,7 +83,37 @@ proc spread {means} {
 }
 
 set balance_step 0.17
+
+# Flops of each clock gate, before any move
+proc gate_of {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc gate_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_delay_gate_* [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+set gate_arrivals {}
+foreach pin [own_clock_pins clk] {
+  set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$gate ne ""} { dict lappend gate_arrivals [$gate getName] [get_property $pin arrival_max_rise] }
+}
 set means [group_means]
+set clock_means $means
 puts "ECO: clock groups [join [lmap {group value} $means {format "%s %.3f" $group $value}] ", "] ns, spread [format %.3f [spread $means]] ns"
 set moves {}
 set removable {}
@@ -147,6 +177,48 @@ foreach move $moves {
     incr added
   }
 }
+
+# CLOCK GATE BALANCE
+# Each gate of the top's clk tree also has a chain of sg13g2_buf_4 at its
+# clock pin, set at the tree stage on placement estimates. Routed, the flops
+# of u_beam's slot 2 came 0.36 ns after the mean of the clk flops, for a skew
+# of 0.545 ns against the clock check's 0.5 ns (run signoff-clean-1). Each
+# gate's chain gives up or gains the whole buffers that bring its flops
+# nearest the mean, counted from the arrivals before the group moves above.
+set gate_moves 0
+dict for {name values} $gate_arrivals {
+  set offset [expr {[mean $values] - [dict get $clock_means clk]}]
+  set gate [$block findInst $name]
+  set chain [gate_chain $gate]
+  set count [expr {round($offset / $balance_step)}]
+  if {$count > [llength $chain]} { set count [llength $chain] }
+  if {$count == 0} continue
+  puts [format "ECO: gate %s, %d flops %+.3f ns from the clk mean, %+d chain buffers" $name [llength $values] $offset \
+    [expr {-$count}]]
+  set clock_pin [$gate findITerm CLK]
+  for {set index 0} {$index < abs($count)} {incr index} {
+    if {$count > 0} {
+      # The chain's last buffer goes; the gate takes its input net.
+      set buffer [lindex $chain $index]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    } else {
+      set net [$clock_pin getNet]
+      lassign [$gate getLocation] x y
+      lassign [eco_clock_cell sg13g2_buf_4 clk_delay_gate_${eco_out}_$added $x $y] buffer buffer_net
+      [$buffer findITerm A] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $buffer_net
+      incr added
+    }
+    incr gate_moves
+  }
+}
+puts "ECO: $gate_moves chain buffers moved at clock gates"
 repair_design -slew_margin 10 -cap_margin 10
 
 # Setup repair without new buffers and without taking any out: both build a
