@@ -8,20 +8,21 @@ made on. Each was fixed in the plan and then in the design, and the fix
 column gives the design as built.
 
 The last column gives the latest result of the test or run that covers the
-finding. ``chan-signoff`` and ``top-signoff-2`` are the whole sign-off runs
-of the two levels (commits ``0644d20`` and ``d50c899``, RTL ``dac4e43``).
-Their bench runs pass on the RTL and on the final netlist. ``function_top``
-is ``signoff run signoff/ptc_top.toml --only lock,design,bench,coverage,mutants``
-on ``dac4e43``.
+finding. ``chan-signoff-4`` and ``top-signoff-3`` are the whole sign-off runs
+of the two levels inside ``make signoff`` of the build ``signoff-clean-1``
+(``runs/signoff-clean-1.rst``, RTL ``dac4e43``). Their bench runs pass on the
+RTL and on the final netlist. ``function_top`` is ``signoff run
+signoff/ptc_top.toml --only lock,design,bench,coverage,mutants`` on
+``dac4e43``.
 
 Rows F1 to F8 are faults found in the signed-off build of the first full
 pass, read as a block owner receiving it would read it. Rows P1 to P11 come
 from a review of the new top floorplan and of the shared complex multiplier
 and averager, which the size ceiling had brought in after both earlier
 reviews. That review worked from the statement of work, the specification
-and the floorplan plan alone, before the floorplan was built.
-``chan-signoff-3`` and ``top-route-18`` are the runs of this build
-(``runs/chan-route-6.rst``, ``runs/top-route-18.rst``).
+and the floorplan plan alone, before the floorplan was built. Rows F9 to F11
+are faults that the runs of the rebuild showed (``runs/top-route-19.rst``,
+``runs/chan-route-7.rst``, ``runs/signoff-clean-1.rst``).
 
 Rows M1 to M3 are the mutants that the benches leave alive. They come from
 the mutant runs, not from a review, and no fix is made for them, since no
@@ -47,7 +48,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``beam_tvalid`` and ``beam_tdata`` are registers. A frame dropped at a
        full buffer is counted in ``FRAME_DROPS``.
      - ``ptc_top_tb`` ``test=stream``
-     - pass in ``top-signoff-2``. In ``function_top`` ``FRAME_DROPS``
+     - pass in ``top-signoff-3``. In ``function_top`` ``FRAME_DROPS``
        equals the frames not received.
    * - R2
      - A posted table write is overtaken by ``CONTROL.RUN`` on the north
@@ -57,7 +58,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``ptc_bridge`` holds ``s_axi_bvalid`` until it arrives, and
        ``ptc_chan_regs`` alone decides a refusal.
      - ``ptc_top_tb`` and ``ptc_chan_tb`` ``test=config``
-     - pass in ``top-signoff-2`` and ``chan-signoff``
+     - pass in ``top-signoff-3`` and ``chan-signoff-4``
    * - R3
      - A forwarded read reply splits a two-beat pilot message, and the top
        pairs the wrong beats.
@@ -66,7 +67,7 @@ the same run on ``signoff/ptc_chan.toml``.
        (``ptc_pkg``). ``ptc_pilot_collect`` assembles each channel's pair in
        a register of its own, matched by ``seq``.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=links``
-     - pass in ``chan-signoff`` and ``top-signoff-2``
+     - pass in ``chan-signoff-4`` and ``top-signoff-3``
    * - R4
      - At L = 128, 144-cycle rounds fall behind the dumps and the latency
        grows past 190 cycles.
@@ -75,7 +76,7 @@ the same run on ``signoff/ptc_chan.toml``.
        cycles, and each partition has one link register in each direction.
        The plan's worst case was 169 cycles.
      - ``ptc_top_tb`` ``test=workload`` and ``test=latency``
-     - pass in ``top-signoff-2``, with ``FIGURE correction_latency_cycles``
+     - pass in ``top-signoff-3``, with ``FIGURE correction_latency_cycles``
        148 at ``test=workload`` (L = 16) and 108 to 148 over the runs,
        against 190
    * - R5
@@ -85,7 +86,7 @@ the same run on ``signoff/ptc_chan.toml``.
        and the drift log at 0xA000. The map is in the interface
        specification.
      - ``ptc_top_tb`` ``test=config``
-     - pass in ``top-signoff-2``
+     - pass in ``top-signoff-3``
    * - R6
      - A zero averager state or a switched-off pilot makes C wrap or the
        reciprocal undefined.
@@ -94,7 +95,7 @@ the same run on ``signoff/ptc_chan.toml``.
        saturates C to Q2.16, and keeps the channel's C when D is below
        ``THRESHOLD`` or 0, counting the event.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=pilots``
-     - pass in ``chan-signoff`` and ``top-signoff-2``
+     - pass in ``chan-signoff-4`` and ``top-signoff-3``
    * - R7
      - ``ctl_sync`` mid-period leaves partial sums, stale history and
        channels out of step.
@@ -104,7 +105,7 @@ the same run on ``signoff/ptc_chan.toml``.
        drops the open period without a dump, loads the averager and empties
        the history.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``
-     - pass in ``chan-signoff`` and ``top-signoff-2``
+     - pass in ``chan-signoff-4`` and ``top-signoff-3``
    * - R8
      - Edge SRAMs leave outline points over 150 um from a spare group.
      - medium
@@ -114,10 +115,11 @@ the same run on ``signoff/ptc_chan.toml``.
        ``flow/ptc_top/3_1c_spares.tcl``).
      - ``flow/checks/spare_coverage.tcl`` (``make check-chan-physical``,
        ``make check-top-physical``)
-     - pass. Partition: 90 groups, 2.57% of cell area, farthest core point
-       130.2 um from a spare cell (run ``chan-route-5``). Top: 134 groups,
-       5.88% of its cell area, farthest core point outside the partitions
-       132.19 um (run ``top-route-17``).
+     - pass. Partition: 90 groups, 3.01% of its logic area, farthest core
+       point 130.2 um from a spare cell. Top: 129 groups, 6.46% of its logic
+       area, farthest core point outside the partitions 140.1 um
+       (``make check-chan-physical``, ``make check-top-physical`` in
+       ``signoff-clean-1``).
    * - R9
      - Neither level measures the drop along the partition's TopMetal1.
      - medium
@@ -125,10 +127,10 @@ the same run on ``signoff/ptc_chan.toml``.
        (``flow/ptc_chan/2_3_pdn.tcl``). Each level is allowed 0.8% at the
        workload.
      - ``signoff`` ``ir`` at both levels
-     - pass. Partition 0.509% (VDD) and 0.456% (VSS) at the workload, 0.64%
-       at 1.25 x (``chan-signoff``). Top 0.741% (VDD) and 0.731% (VSS), and
-       1.56% at 1.25 x with the partition's, against 2.0%
-       (``top-signoff-2``, run ``top-route-17``).
+     - pass. Partition 0.443% (VDD) and 0.400% (VSS) at the workload
+       (``chan-signoff-4``). Top 0.508% (VDD) and 0.687% (VSS), and 1.19% and
+       1.36% at 1.25 x with the partition's, against 2.0%
+       (``top-signoff-3``).
    * - R10
      - The widths of SRAM, halo and east column exceed the partition and the
        top region.
@@ -139,16 +141,11 @@ the same run on ``signoff/ptc_chan.toml``.
        fit.
      - ``flow/ptc_chan/2_1_floorplan.tcl``, ``flow/ptc_top/2_1_floorplan.tcl``,
        ``flow/checks/floorplan_widths.tcl``
-     - Partition: pass, outline 1,376.16 x 1,239.84 um, SRAM column
-       804.48 um with its halo, east column 566.88 um (run
-       ``chan-route-5``). Top: the scripts fit, and the project's check fails. The
-       top region is 974.88 um wide (logs, halos and a 150 um lane whose
-       northern 45.36 um holds the beam port buffers), the north strip
-       37.80 um, the die 6,577.92 x 1,296.54 um (aspect 5.07). The check
-       reads the lane as a 169.92 um channel to ``u_chan0`` against 20 um
-       (run ``top-route-17``). The first placement had a top region of
-       824.64 um, 19.68 um channels and aspect 5.03 (runs ``chan-place-3``,
-       ``top-place-2``).
+     - pass. Partition: outline 1,376.16 x 1,239.84 um. Top: region
+       912.00 um wide, channels and east strip 19.68 um, strips 18.90 um,
+       die 6,515.04 x 1,277.64 um, aspect 5.10
+       (``make check-top-physical``, floorplan widths, in
+       ``signoff-clean-1``).
    * - S1
      - Restarts at an arbitrary sample rotate the two pilots against each
        other by 2 pi x 2n / 16 (pilots in bins 3 and 5, L = 16). At n = 4
@@ -159,7 +156,7 @@ the same run on ``signoff/ptc_chan.toml``.
        restarts.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``, model test
        ``test_pilot_phases_same_after_every_restart``
-     - pass in ``chan-signoff`` and ``top-signoff-2``, and the model test
+     - pass in ``chan-signoff-4`` and ``top-signoff-3``, and the model test
        at commit ``19b4d8c``
    * - S2
      - A 128-bit log record read as four words can be overwritten between
@@ -168,7 +165,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - In ``ptc_log`` a read of word 0 copies words 1 to 3 of the record
        into a holding register, and reads of words 1 to 3 return them.
      - ``ptc_top_tb`` ``test=log``
-     - pass in ``top-signoff-2``
+     - pass in ``top-signoff-3``
    * - M1
      - Mutant 22 of ``ptc_chan`` (``rtl/ptc_fir.sv`` line 285) moves the
        lower limit of the FIR output from -2^23 to -2^22, and no run
@@ -227,7 +224,12 @@ the same run on ``signoff/ptc_chan.toml``.
      - sign-off ``antenna`` at both levels; ``make check-chan-antenna`` and
        ``make check-top-antenna`` (the kit's deck as shipped);
        ``check_input_pins`` in the partition's stages
-     - partition: sign-off ``antenna`` and the kit's deck pass (``chan-signoff-3``), 148 inputs each on one buffer within 28.2 um of its pin. Top: not judged, since ``top-route-18`` did not finish detailed routing.
+     - partition: sign-off ``antenna`` and the kit's deck pass
+       (``chan-signoff-4``, ``make check-chan-antenna``: 0 polygons), 148
+       inputs each on one buffer within 28.2 um of its pin. Top: sign-off
+       ``antenna`` passes with no note on the partitions' inputs
+       (``top-signoff-3``), and the kit's deck on the merged GDS marks
+       nothing (0 polygons) (``make check-top-antenna``).
    * - F2
      - The partition's tree is 1,904 ``sg13g2_buf_16`` (89,082 um2), with
        2.35 to 2.67 ns of insertion and 0.327 ns of skew at the slow corner.
@@ -235,7 +237,12 @@ the same run on ``signoff/ptc_chan.toml``.
      - The tree follows the plan in the specification's section "Partition
        clock tree" (``runs/chan-route-6.rst``).
      - ``make check-chan-physical`` (clock tree), ``chan-route-6``
-     - tree cells 40,066 um2 at the tree stage against 89,082 (45%); clock network power 12.56 against 18.65 mW; insertion 2.33 ns and skew 0.53 ns at the slow corner (sign-off), so the targets of 1.8 and 0.25 ns are missed (``runs/chan-route-6.rst``).
+     - tree cells 42,958 um2 against 89,082 (48%); clock network power
+       12.57 against 18.65 mW; insertion 2.335 ns and skew 0.441 ns at the slow
+       corner (``chan-signoff-4``), so the targets of 1.8 and 0.25 ns are
+       missed (``runs/chan-route-7.rst`` gives what limits them). The
+       project's clock check passes at 0.463 ns against its 0.5 ns bound
+       after the clock balance round (0.554 ns before).
    * - F3
      - The top's tree was balanced on placement estimates that put ``clk``'s
        tree 0.6 ns longer than extraction did, so the partitions' registers
@@ -247,7 +254,15 @@ the same run on ``signoff/ptc_chan.toml``.
        latency, and the clock check fails when two group means differ by
        more than 0.15 ns.
      - ``make check-top-physical`` (clock tree, slow), ``top-route-18``
-     - at the tree stage of ``top-route-18`` the partitions came within 0.05 ns of the top's registers; after global route the estimates put them 0.13 to 0.35 ns early. Not measured on a routed top.
+     - pass: the group means lie within 0.116 ns at the slow corner on
+       sign-off's parasitics (``aclk`` 4.209, ``u_chan0`` 4.188, ``clk``
+       4.174, ``u_chan2`` 4.166, ``u_chan3`` 4.095, ``u_chan1`` 4.094 ns;
+       ``make check-top-physical`` in ``signoff-clean-1``). The extra hold uncertainty stays
+       in the repair at global route only, where the estimates put ``clk``'s
+       flops 0.37 ns, ``aclk``'s 0.14 ns and the partitions 0.11 to 0.33 ns
+       later than the routed extraction (``signoff-clean-1``, stages
+       ``5_1b_repair`` and ``5_3_eco``). The ECO rounds repair hold on the
+       routed parasitics without it.
    * - F4
      - The top's die was 8,528,536 um2 against the goal of 8,324,000 um2,
        with a 150 um routing lane and a 37.80 um north strip.
@@ -256,7 +271,10 @@ the same run on ``signoff/ptc_chan.toml``.
        18.90 um strips, the beam pins over a column west of ``u_log1``.
      - sign-off ``goals`` (``die_area_um2``), ``make check-top-physical``
        (floorplan widths)
-     - die 6,515.04 x 1,277.64 um (8,323,876 um2), channels 19.68 um, aspect 5.10, no global-route overflow (``top-route-18``). Not yet judged by sign-off.
+     - die 6,515.04 x 1,277.64 um (8,323,876 um2) within its goal,
+       channels 19.68 um, aspect 5.10, no global-route overflow
+       (``top-signoff-3`` goals, ``signoff-clean-1``). The row in
+       ``signoff/pending`` is gone.
    * - F5
      - The partition's ECO stage was unused: its incremental route stopped on
        stale wires, and a full reroute lost 1.1 ns.
@@ -265,7 +283,12 @@ the same run on ``signoff/ptc_chan.toml``.
        of its own, routing only the nets they change
        (``flow/common/eco.tcl``).
      - ``chan-route-6`` rounds ``5_3_eco`` and ``5_4_eco``
-     - ``chan-route-6``: round 1 routed 545 nets again, setup -0.179 to +0.073 ns; rounds 2 and 3 routed 64 and 4 nets, +0.275 ns and +0.051 ns of hold at sign-off's scaling. Top: not reached.
+     - partition (``signoff-clean-1``): three ECO rounds routed 545, 64
+       and 4 nets again, and the clock balance round 77. Top: round 1
+       routed 80 nets again (scan-out gates, a group chain buffer, six gate
+       chain buffers out, hold buffers), round 2 two nets (two gate chain
+       buffers); setup +0.126 ns and hold +0.095 ns at sign-off's scaling
+       after round 2.
    * - F6
      - No one target rebuilt both levels and ran sign-off and the project's
        scripts, and no four-state check of the final netlists existed.
@@ -273,7 +296,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make signoff`` (``flow/signoff.sh``) and the four-state check
        (``tests/xprop/xprop.sh``, seen to fail on an unreset flop).
      - ``make check-chan-xprop``, ``make check-top-xprop``
-     - four-state check passes on the partition's final netlist (14 outputs known) and fails on a copy with an unreset ``s_axi_bvalid`` flop (``tests/xprop/xprop_fail.sh``). ``make signoff`` was not run from a clean checkout.
+     - ``make signoff`` of ``signoff-clean-1``: PASS, with SIGNOFF PASS at both levels and every project script passing (``runs/signoff-clean-1.rst``). The
+       four-state check passes on both final netlists and fails on a copy
+       with an unreset ``s_axi_bvalid`` flop (``tests/xprop/xprop_fail.sh``).
    * - F7
      - The top bench's reset run did not reach the statement of work's cases
        (minimum length in mid-traffic, random start, each cycle of a bridge
@@ -291,7 +316,44 @@ the same run on ``signoff/ptc_chan.toml``.
      - Run records for the runs of this build, utilisation by the locked
        definition against ``die_area_um2``.
      - ``runs/``, ``make check-chan-physical`` (utilisation)
-     - ``runs/chan-route-6.rst``, ``runs/top-route-18.rst``; partition utilisation 57.93% by the locked definition, within its die-area goal (``make check-chan-physical``)
+     - ``runs/chan-route-7.rst``, ``runs/top-route-19.rst``,
+       ``runs/signoff-clean-1.rst``; utilisation by the locked definition
+       57.95% (partition) and 56.22% (top), each die within its goal
+       (``make check-chan-physical``, ``make check-top-physical``).
+   * - F9
+     - The beam stream's wires run 250 to 450 um up the beam column to their
+       port buffers (``sg13g2_buf_1``) under the pins, and the antenna ratio
+       of those inputs (up to 261 against 200 on Metal4) came back after
+       every round of diodes, so detailed routing did not converge.
+     - high
+     - The beam port buffers are ``sg13g2_buf_4`` beside the registers that
+       drive them, so the long wire hangs on a buffer's output and the pin.
+     - ``top-route-19``, ``top-route-20``, sign-off ``antenna``
+     - antenna nets at global route 116 to 58, after detailed routing 24 to
+       8, none of them on the beam stream, and no violation after one round
+       (``signoff-clean-1``); sign-off ``antenna`` passes
+       (``top-signoff-3``).
+   * - F10
+     - The top region draws its current over up to 1,000 um of TopMetal1
+       from the bus, and its drop at the workload was 1.03% on VSS and
+       0.86% on VDD against 0.8%.
+     - high
+     - A second set of TopMetal1 pairs over the region and 20 um VSS stubs
+       (``flow/ptc_top/2_3_pdn.tcl``).
+     - sign-off ``ir`` (``top20_check``, ``top-signoff-3``)
+     - pass: 0.687% (VSS) and 0.508% (VDD) at the workload with the
+       partitions' power (``top-signoff-3``), against 1.03% and 0.86% on the
+       earlier grid without it (``top20_check``)
+   * - F11
+     - On the routed top, the flops behind ``u_beam``'s slot 2 gate came
+       0.35 ns after the mean of the ``clk`` flops, and the clock check read
+       0.545 ns of skew against its 0.5 ns bound.
+     - medium
+     - Each clock gate's delay chain gives up or gains whole buffers toward
+       the mean in the top's ECO rounds (``flow/ptc_top/5_3_eco.tcl``).
+     - ``make check-top-physical`` (clock tree)
+     - pass: ``clk`` skew 0.236 ns at the slow corner and 0.083 ns at the
+       fast one (``make check-top-physical``); sign-off's ``clocks`` pass
    * - P1
      - The north strip goes back to 18.90 um, the width at which a trial
        global route of the first floorplan overflowed, with the same 29 nets.
@@ -299,7 +361,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - The strip stays at 18.90 um, proved by global route of the chosen
        outline before detailed routing.
      - global route of ``top-route-18``
-     - no overflow at global route in ``top-fp3`` and ``top-route-18``
+     - no overflow at global route in ``signoff-clean-1``
    * - P2
      - The beam stream's output budget counts 4.455 ns from the clock pin and
        leaves out the tree's insertion and OCV.
@@ -308,7 +370,7 @@ the same run on ``signoff/ptc_chan.toml``.
        registers, as sign-off defines them, and the port registers are
        timed with propagated clocks and 5% OCV.
      - sign-off ``slack`` output setup, ``top-signoff-3``
-     - not judged: ``top-route-18`` did not finish detailed routing
+     - pass: sign-off ``slack`` at every corner in both modes, beam outputs included (``top-signoff-3``)
    * - P3
      - The trunk reaches the four partitions with 0.4 to 1.75 ns of latency
        and ``aclk`` has no target, so aclk-to-clk paths fail hold and the
@@ -318,8 +380,11 @@ the same run on ``signoff/ptc_chan.toml``.
        registers, with the partition's own latency from its timing view, and
        pads ``aclk`` to ``clk``. The clock check fails when two group means
        differ by more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``top-route-18``
-     - at the tree stage within 0.05 ns; after global route 0.13 to 0.35 ns early (estimates). Not measured routed.
+     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-1``
+     - pass: the group means lie within 0.116 ns at the slow corner on
+       sign-off's parasitics (``aclk`` 4.209, ``u_chan0`` 4.188, ``clk``
+       4.174, ``u_chan2`` 4.166, ``u_chan3`` 4.095, ``u_chan1`` 4.094 ns;
+       ``make check-top-physical`` in ``signoff-clean-1``).
    * - P4
      - No chip tap can be joined from the north edge: every tap lies behind
        a TopMetal2 line of the other net.
@@ -328,8 +393,11 @@ the same run on ``signoff/ptc_chan.toml``.
        edge. VDD stubs stand over the region and each partition, VSS stubs
        over the channels. The other net's lines are cut 5 um clear.
      - ``flow/ptc_top/2_3_pdn.tcl`` tap check (fails on a moved tap,
-       ``tests/flow/supply_taps_fail.sh``), sign-off ``lvs`` and ``ir``
-     - the stage's tap check passes on ``top-route-18`` and fails on a moved tap; sign-off not run on it
+       ``tests/flow/supply_taps_fail.sh``), sign-off ``lvs`` and ``ir``,
+       ``make check-top-physical`` (taps)
+     - the stage's tap check passes in ``signoff-clean-1``; sign-off
+       ``lvs`` and ``ir`` pass (``top-signoff-3``); the taps carry 31.1 to 35.4 mA (VDD) and 16.5 to 49.8 mA (VSS)
+       and add up to the rail's 172.3 mA (``make check-top-taps``)
    * - P5
      - The two north-strip TopMetal2 lines sit over rails of one net, so one
        of them has no rail of its own beneath it.
@@ -337,20 +405,23 @@ the same run on ``signoff/ptc_chan.toml``.
      - None. pdngen joins each line to its own net's straps, and the grid
        check passes.
      - sign-off ``grid``, ``top-signoff-3``
-     - not judged: no top sign-off run on the new floorplan
+     - pass (``top-signoff-3``)
    * - P6
      - The IR shares of 1.0% a level at 1.25 x add up to 2.0%, not under it.
      - low
      - The sum is measured, not only budgeted.
      - sign-off ``ir`` at both levels
-     - partition 0.443% at the workload (``chan-signoff-2``); top not run
+     - pass: partition 0.443% (VDD) and 0.400% (VSS), top 0.508% and
+       0.687%, sums at 1.25 x 1.19% and 1.36% against 2.0%
+       (``chan-signoff-4``, ``top-signoff-3``)
    * - P7
      - The plan's top utilisation counts the die's margin rows as core.
      - medium
      - The utilisation check counts the core outside the partitions, as the
        locked definition does; the die meets its area goal.
      - ``make check-top-physical`` (utilisation)
-     - not judged on a routed top
+     - pass: 56.22% by the locked definition against 54%, the die within
+       its goal (``make check-top-physical``)
    * - P8
      - Points on a channel's centre line and at the core's north-east corner
        can lie over 150 um from every spare group.
@@ -358,7 +429,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - The spare check measures every core point of the top, channels and
        strips included, with the partitions' groups.
      - ``make check-top-physical`` (spare coverage)
-     - partition passes (``make check-chan-physical``); top not judged
+     - pass: 129 groups, farthest core point 140.1 um from a spare cell
+       (``make check-top-physical``)
    * - P9
      - A correction that arrives while the shared multiplier forms its four
        products would mix two corrections in one output.
@@ -378,7 +450,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - No RTL change: the dump registers hold the period's sums until the
        next dump. The specification now says so.
      - ``ptc_chan_tb`` ``test=pilots``
-     - pass in ``chan-signoff-3``
+     - pass in ``chan-signoff-4``
    * - P11
      - The outcome of ``ctl_run`` falling during an averager update is not
        specified.
@@ -386,5 +458,4 @@ the same run on ``signoff/ptc_chan.toml``.
      - The specification states that an update that has started completes
        and its message leaves.
      - ``ptc_chan_tb`` ``test=restart``
-     - pass in ``chan-signoff-3``
-
+     - pass in ``chan-signoff-4``

@@ -10,17 +10,10 @@ edge and the position processor on its north edge. ``clk`` runs at
 are given in the interface specification and the behaviour behind them in
 the specification.
 
-Every figure in these notes comes from the signed-off databases, unless a
-run or database is named beside it. The partition is that of run
-``chan-route-5`` (sign-off run ``chan-signoff``, commit ``0644d20``). The top
-is that of run ``top-route-17`` (sign-off run ``top-signoff-2``, commit
-``d50c899``). Both levels have changed since. The partition of run
-``chan-route-6`` adds the input buffers and the antenna data in its abstract
-described below, and both levels gate their ``scan_out`` ports. The top now
-has the floorplan of the specification's section "Floorplan", with its
-supply taps as stubs to the north edge. Its outline, pins and taps below are
-read from its placed database, and its other figures belong to the earlier
-floorplan until the top is signed off again.
+Every figure in these notes comes from the databases of the build
+``signoff-clean-1`` (``make signoff`` from an empty build folder, RTL
+``dac4e43``) and its sign-off runs ``chan-signoff-4`` and ``top-signoff-3``,
+unless a run or database is named beside it.
 
 Outline and pins
 ----------------
@@ -32,8 +25,12 @@ of 19.68 um lies west of each partition, and a strip of the same width east
 of ``u_chan3``. Strips of top-level rows, 18.90 um high, run along the north
 and south edges.
 
-The boxes and pin spans below are read from the top's placed database
-(``build/ptc_top/results/3_3_detail_place.odb``).
+The boxes and pin spans below are read from the top's final database
+(``build/ptc_top/final.odb``). In the GDS, the NWell and pSD shapes of the
+cells at the ends of the rows reach up to 0.24 um beyond the west and east
+edges of the die (bounding box -0.24 to 6,515.28 um), so the chip must keep
+the block's neighbours that far clear on those layers. Everything else lies
+inside the die.
 
 .. list-table::
    :header-rows: 1
@@ -259,18 +256,44 @@ north edge, each with its own net and with a connection as wide as the tap.
 Sign-off computes the block's drop with each tap an ideal source, and a tap
 left out moves current to its neighbours and raises the drop.
 
-No sign-off run has measured the stub taps yet. With the taps on the bus
-lines (``top-signoff-2``), the block drew 191.94 mA a rail at the workload
-(``test=workload``, typical corner, 1.2 V), 30.88 to 41.08 mA a tap, taken
-as the currents in the grid's resistors that leave each tap's shape in
-sign-off's static IR solution (``ir/VDD.current.csv`` and
-``ir/VSS.current.csv`` of the run). A tap then carries about a fifth of
-that, 48 mA at 1.25 times the workload.
+At the workload (``test=workload``, typical corner, 1.2 V) the block draws
+172.34 mA a rail, the four partitions at their own run's power
+included. Each tap's current below is the sum over the grid's resistors
+that leave the tap's shape in sign-off's static IR solution of
+``top-signoff-3`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
+five taps of a rail add up to its current (``make check-top-taps``). Taps
+are numbered from the west, as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap
+     - VDD (mA)
+     - VSS (mA)
+   * - 1
+     - 31.14
+     - 49.79
+   * - 2
+     - 35.39
+     - 35.45
+   * - 3
+     - 35.25
+     - 35.34
+   * - 4
+     - 35.26
+     - 35.26
+   * - 5
+     - 35.28
+     - 16.49
+
+The first VSS tap, between the region and ``u_chan0``, carries the region's
+current and half of ``u_chan0``'s, and the last one, at the east edge, only
+half of ``u_chan3``'s. A tap carries at most 49.8 mA at the workload and
+62.2 mA at 1.25 times it.
 
 The specification shares the IR-drop limit between the levels. Each level is
 allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
-1.25 times the workload. The top's figures below are those of
-``top-signoff-2``, whose taps lay on the bus lines.
+1.25 times the workload.
 
 .. list-table::
    :header-rows: 1
@@ -281,15 +304,15 @@ allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
      - sum at 1.25 x
      - left of 2.0%
    * - VDD
-     - 0.509%
-     - 0.741%
-     - 1.56%
-     - 0.44 points
+     - 0.443%
+     - 0.508%
+     - 1.19%
+     - 0.81 points
    * - VSS
-     - 0.456%
-     - 0.731%
-     - 1.48%
-     - 0.52 points
+     - 0.400%
+     - 0.687%
+     - 1.36%
+     - 0.64 points
 
 The partition's figure starts at its TopMetal1 supply pins and the top's at
 the taps. The chip's drop up to the taps comes on top of both.
@@ -305,10 +328,10 @@ latency. The timing therefore assumes no phase error between the pins,
 beyond the uncertainty of 0.25 ns (setup) and 0.05 ns (hold) that every
 path carries for jitter.
 
-The worst paths between the clocks show what a phase error would take. We
-timed them with OpenROAD on sign-off's layout and parasitics of
-``top-signoff-2`` with the functional constraints and propagated clocks,
-taking the worst path from each clock to the other:
+The worst paths between the clocks show what a phase error would take. The
+project's clock check times them on sign-off's layout and parasitics of
+``top-signoff-3`` with the functional constraints and propagated clocks,
+and prints the worst path from each clock to the other:
 
 .. list-table::
    :header-rows: 1
@@ -317,16 +340,16 @@ taking the worst path from each clock to the other:
      - setup, slow
      - hold, fast
    * - ``aclk`` to ``clk``
-     - +1.007 ns
-     - +0.457 ns
+     - +0.831 ns
+     - +0.270 ns
    * - ``clk`` to ``aclk``
-     - +4.766 ns
-     - +0.157 ns
+     - +3.743 ns
+     - +0.362 ns
 
 An ``aclk`` edge late against ``clk`` uses up the hold slack from ``clk`` to
-``aclk`` (``u_bridge.a_resp_rdata[31]`` to ``u_axi.s_axi_rdata[31]``), so
-0.157 ns is the most that today's layout can absorb. An early edge uses up
-the 0.457 ns of the other direction.
+``aclk`` (``u_bridge.a_resp_rdata[31]$_DFFE_PP_/Q`` to ``u_axi.s_axi_rdata[31]$_DFFE_PP_/D``), so
+0.362 ns is the most that the layout can absorb. An early edge uses up
+the 0.270 ns of the other direction.
 
 The shift constraints run both clocks at 25 MHz (40 ns) with rising edges
 aligned, so the chip's ``aclk`` must follow the shift clock during shift.
@@ -341,17 +364,17 @@ arrival):
      - slow
      - typical
      - fast
-     - port register skew, slow
    * - ``clk``
-     - 3.535 ns
-     - 2.265 ns
-     - 1.574 ns
-     - 0.126 ns
+     - 3.976 ns
+     - 2.534 ns
+     - 1.757 ns
    * - ``aclk``
-     - 4.201 ns
-     - 2.606 ns
-     - 1.768 ns
-     - 0.006 ns
+     - 4.009 ns
+     - 2.486 ns
+     - 1.684 ns
+
+The port registers of both clocks lie within 0.120 ns of their mean
+at the slow corner (sign-off's ``clocks``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -578,7 +601,7 @@ built so that the abstract can:
   (``buffer_input_pins`` in ``flow/ptc_chan/route_common.tcl``).
 - After the clock tree and after every ECO round, the flow checks that each
   input reaches one buffer within 30 um of its pin (``check_input_pins``).
-  In run ``chan-route-6`` the 148 inputs reach theirs within 28.2 um.
+  In this build the 148 inputs reach theirs within 28.2 um.
 - The abstract (``build/ptc_chan/views/ptc_chan.lef``, written with
   ``flow/common/lef_antenna.tcl``) carries ``ANTENNAPARTIALMETALAREA`` and
   ``ANTENNAPARTIALCUTAREA`` by layer on every signal pin,
@@ -596,9 +619,9 @@ arise there. The kit's antenna deck does not judge that case.
 GDS of each level, at the top with the partitions merged in
 (``flow/checks/antenna_deck.sh``).
 
-The signed-off databases named at the start predate these changes. Their
-abstract carries no antenna data, and the top of ``top-route-17`` has a
-diode beside every partition pin.
+Sign-off's antenna check passes at both levels with no note about the
+partitions' inputs, and the kit's deck as shipped marks nothing (0 polygons) on either
+final GDS (``make check-chan-antenna``, ``make check-top-antenna``).
 
 Fill and decap
 --------------
@@ -614,17 +637,17 @@ and sign-off's DRC with the kit's density deck is clean at both levels.
      - partition
      - top
    * - decap cells
-     - 41,030
-     - 44,781
+     - 44,560
+     - 32,225
    * - gaps of 1.92 um or more with fill only
      - 0
      - 0
    * - density Metal1 to Metal5
-     - 43.9% to 50.2%
-     - 50.9% to 55.1%
+     - 44.0% to 50.1%
+     - 45.4% to 54.1%
    * - density TopMetal1, TopMetal2
-     - 40.2%, 45.5%
-     - 40.2%, 57.6%
+     - 40.3%, 45.5%
+     - 33.4%, 59.9%
 
 The decap figures come from the project's checks (``make check-chan-physical``,
 ``make check-top-physical``) and the densities from the fill stage's log.
@@ -646,16 +669,20 @@ Cells are named ``spare_<k>_<cell>``.
 
    * - level
      - groups
-     - share of cell area
+     - share of logic area
      - farthest core point from a spare cell
    * - ``ptc_chan`` (each)
      - 90
-     - 2.57%
+     - 3.01%
      - 130.2 um
    * - ``ptc_top``
-     - 134
-     - 5.88%
-     - 132.19 um
+     - 129
+     - 6.46%
+     - 140.1 um
+
+The shares come from the spare stage's log and the distances from the
+project's spare check (``make check-chan-physical``,
+``make check-top-physical``).
 
 A metal-only change takes the nearest group. It cuts the inputs it needs
 from their tie net and wires the cells in on the metal and via layers, and

@@ -844,6 +844,27 @@ Before routing, clock wires are estimated at 0.84 ohm and 0.12 fF a micron,
 the figures that the extraction of the last routed top gives for its trunk
 and tree (the kit's 2.49 ohm and 0.145 fF put that tree 0.54 ns late).
 
+The tree stage balances six groups at the slow corner: the top's ``clk``
+flops, its ``aclk`` flops and each partition's flops (clock pin plus the
+latency of the partition's timing view, the midpoint of its shortest and
+longest clock-tree path). Each group's root, and each clock gate of the
+top, gets a chain of ``sg13g2_buf_4`` (about 0.17 ns each) that brings it to
+the latest group. Routed, the groups move by up to 0.2 ns, so each ECO round
+trims the chains on the routed parasitics. A group chain gives up or gains
+one buffer at a time while that narrows the spread of the group means by
+0.01 ns or more and the spread is over 0.12 ns. A gate's chain gives up or
+gains the whole buffers that bring its flops nearest the mean of the
+``clk`` flops. The clock check requires the group means within 0.15 ns and
+the ``clk`` flops within 0.5 ns of each other.
+
+Hold repair at global route counts an extra 0.20 ns of uncertainty at the
+partitions' and SRAMs' clock pins and 0.30 ns from ``clk`` to ``aclk``. At
+that stage the estimates put the ``clk`` flops 0.37 ns, the ``aclk`` flops
+0.14 ns and the partitions 0.11 to 0.33 ns later than the routed extraction
+does (``signoff-clean-1``), so the groups' differences are wrong by up to
+0.26 ns there. The ECO rounds repair hold on the routed parasitics without
+the extra uncertainty.
+
 Supply
 ~~~~~~
 

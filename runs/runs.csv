@@ -42,3 +42,5 @@ chan-signoff-3,ptc_chan,dac4e43,signoff run (whole; after three ECO rounds; comm
 top-route-19,ptc_top,dac4e43,5_2_detail_route (stopped in the fourth antenna round),-0.425 (global route),,+0.079 (global route),0,0 after routing; antenna nets 24 then 7 5 10 (not converging),,ten-row pocket; beam port buffers (sg13g2_buf_1) under their pins; partition of chan-route-6
 top-route-20,ptc_top,dac4e43,5_4_eco (two ECO rounds),+0.207 (flow extraction; sign-off scaling),0.000,+0.062,0,0 (antenna 8 then 0 after two rounds),542172 (cell area),beam port buffers (sg13g2_buf_4) beside their drivers; clock groups 0.220 to 0.143 ns by the ECO; partition of chan-route-6; sign-off layout and timing in top20_check: IR 1.03% (VSS) over 0.8%
 chan-route-7,ptc_chan,dac4e43,5_6_clock_balance (after the three ECO rounds of chan-route-6),+0.301 (flow extraction; sign-off scaling),0.000,+0.017,0,0,,clock balance round: 38 clock pins moved; skew at slow 0.554 to 0.463 ns; 77 nets routed again
+signoff-clean-1,ptc_chan,dac4e43,final (make signoff from an empty build folder; chan-signoff-4),+0.186 (sign-off),0.000,+0.016,0,0 (drc),764681 (cell area),same databases as chan-route-6 and chan-route-7; SIGNOFF PASS 30 checks; power 42.0 mW; IR 0.443%; own checks pass (clock skew 0.463 ns)
+signoff-clean-1,ptc_top,dac4e43,final (make signoff from an empty build folder; top-signoff-3),+0.126 (sign-off),0.000,+0.094,0,0 (drc),543797 (cell area),region straps doubled and 20 um VSS stubs; gate and group chains trimmed in two ECO rounds; SIGNOFF PASS 31 checks; IR 0.687%; clock groups 0.116 ns; flat setup +0.040 ns
