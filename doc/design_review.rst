@@ -251,9 +251,10 @@ the same run on ``signoff/ptc_chan.toml``.
      - medium
      - Clock wires are estimated at the routed tree's extracted figures
        before routing, the partitions are balanced with their views'
-       latency, and the clock check fails when two group means differ by
+       latency, the ECO rounds trim each group's root chain on the routed
+       parasitics, and the clock check fails when two group means differ by
        more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``top-route-18``
+     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-1``
      - pass: the group means lie within 0.116 ns at the slow corner on
        sign-off's parasitics (``aclk`` 4.209, ``u_chan0`` 4.188, ``clk``
        4.174, ``u_chan2`` 4.166, ``u_chan3`` 4.095, ``u_chan1`` 4.094 ns;
@@ -360,7 +361,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - high
      - The strip stays at 18.90 um, proved by global route of the chosen
        outline before detailed routing.
-     - global route of ``top-route-18``
+     - global route of ``signoff-clean-1``
      - no overflow at global route in ``signoff-clean-1``
    * - P2
      - The beam stream's output budget counts 4.455 ns from the clock pin and
