@@ -4,9 +4,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
-.PHONY: test model-test vectors bench-chan bench-top function-chan function-top lock
+.PHONY: test model-test unit-test vectors bench-chan bench-top function-chan function-top lock
 
-test: lock model-test function-chan function-top chan-ci chan-early top-early
+test: lock model-test unit-test function-chan function-top chan-ci chan-early top-early
 
 lock:
 	$(SIGNOFF) lock
@@ -18,6 +18,11 @@ model-test:
 vectors:
 	$(PYTHON) -m model.gen_chan_vectors
 	$(PYTHON) -m model.gen_top_vectors
+
+# UNIT BENCHES
+unit-test:
+	tests/unit/cmul.sh
+	tests/unit/cmul_fail.sh
 
 # BENCHES, COVERAGE AND MUTANTS
 bench-chan:

@@ -439,11 +439,14 @@ the same run on ``signoff/ptc_chan.toml``.
      - No RTL change: ``ptc_cmul`` copies C and BYPASS into an operand
        register when the FIR output is complete. The specification now says
        so.
-     - none aims at it: ``ptc_chan_tb`` checks every corrected output
-       against the model, but no run puts a correction beat in the cycle
-       that the FIR output completes
-     - listed as untested; the operand register is read in
-       ``rtl/ptc_cmul.sv``
+     - ``make unit-test``: ``tests/unit/cmul_tb.sv`` drives ``ptc_cmul``
+       alone and changes C, BYPASS or both at every offset from 2 cycles
+       before to 7 cycles after ``y_valid``, and in every cycle of that
+       window. ``tests/unit/cmul_fail.sh`` runs it on a copy without the
+       operand register.
+     - pass: 300 outputs, each equal to the product with the C and BYPASS
+       of its ``y_valid`` cycle. The copy without the operand register
+       fails 124 of them, each mixing two corrections.
    * - P10
      - The shared averager could read the accumulators after the next period
        has begun.

@@ -124,8 +124,6 @@ Open, each with its reason:
   since the differences between the clock groups' estimates there are wrong
   by up to 0.26 ns against the routed extraction. The ECO rounds repair hold on the
   routed parasitics without it.
-- Review row P9: no run puts a correction beat in the cycle that the FIR
-  output completes.
 - The partition is denser than its target: 57.95% by the locked definition
   against 52%, within its die-area goal.
 - Size: 39,951 logic cells a partition and 20,747 at the top
@@ -141,7 +139,8 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff lock`, the model's tests, both benches with coverage and
+It runs `signoff lock`, the model's tests, the complex multiplier's unit
+bench, both benches with coverage and
 mutants through `signoff`, the partition's flow through global placement
 with its checks, and `signoff run --early` at both levels.
 
@@ -169,6 +168,7 @@ Other targets:
 |---|---|
 | `make model-test` | the model's pytest suite |
 | `make vectors` | regenerates `tests/cases/` from the model |
+| `make unit-test` | the complex multiplier's unit bench and its fail demonstration |
 | `make function-chan`, `make function-top` | bench, coverage and mutants of one level |
 | `make chan-place`, `make chan-cts`, `make chan-groute`, `make chan-droute`, `make chan-eco` | the partition's stages, `chan-eco` through the clock balance round |
 | `make chan-views`, `make ptc_chan-final`, `make ptc_chan-density` | the partition's views, fill, GDS and the kit's density deck |
@@ -200,6 +200,7 @@ Other targets:
 | `tb/` | the two benches |
 | `model/` | the bit-accurate model and the vector generators |
 | `tests/model/`, `tests/cases/` | the model's tests and generated bench vectors |
+| `tests/unit/` | unit bench of the complex multiplier (review row P9) |
 | `tests/scan/`, `tests/xprop/`, `tests/flow/` | scan flush, four-state check and the checks' fail demonstrations |
 | `flow/` | constraints and flow stages of both levels, checks, hand-off |
 | `signoff/` | `signoff` configurations, locked limits and open items |
