@@ -1,0 +1,269 @@
+Partition clock trunk trial: a tree built by levels
+====================================================
+
+Run ``chan-trunk-trial`` replaces the partition's tree stage with
+``flow/ptc_chan/trial/4_1_cts_trunk.tcl``, which builds the whole tree by
+script and calls no tree builder. Everything else of the stage is kept: the
+input and scan-out buffers, the SRAM clock pins as sinks, setup and hold
+repair, the reports and ``check_input_pins``. The baseline, run
+``chan-trunk-base``, takes the same placed database through the present
+``4_1_cts.tcl``. Both start from ``3_3_detail_place.odb`` of this branch's
+build and run the tree stage and ``5_1_global_route.tcl`` at 3 threads on
+CPUs 12 to 14.
+
+Plan
+----
+
+Every register and SRAM clock pin sits exactly seven cells below the ``clk``
+pin: the pin buffer, then levels 5 to 0. A clock gate takes the place of one
+buffer and drives only the buffer beside it, so no ``sg13g2_slgcp_1`` drives
+a flop or a long wire. The levels are built from the registers up. At each
+level the loads are cut into groups of at most 8 along the longer side of
+their box, at the widest gap, and a group's box is bounded (200, 400 and
+700 um on levels 0 to 2). A leaf sits at its flops' centroid and a buffer
+above it at the centre of its loads' box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (``chan-trunk-trial``)
+     - loads
+   * - pin buffer
+     - 1 ``sg13g2_buf_16`` at the ``clk`` pin
+     - the root
+   * - 5 (root)
+     - 1 ``sg13g2_buf_16`` at the centre of the tree
+     - 3 level-4 buffers, the 5 FIR stage gates
+   * - 4
+     - 3 ``sg13g2_buf_16``
+     - 6 to 8: level-3 buffers, 2 gates of more than 64 flops
+   * - 3
+     - 24 (10 ``buf_16``, 6 ``buf_8``, 5 ``buf_4``, 1 ``buf_2``, 2 ``buf_1``)
+     - 1 to 8: level-2 buffers, 30 gates of 14 to 64 flops
+   * - 2
+     - 69 (35 ``buf_8``, 17 ``buf_4``, 10 ``buf_2``, 7 ``buf_16``)
+     - 1 to 8: level-1 buffers, the 193 FIR lane gates
+   * - 1
+     - 130 (46 ``buf_8``, 43 ``buf_4``, 25 ``buf_16``, 7 ``buf_2``, 9 ``buf_1``)
+     - 1 to 8 leaves, mean 4.8
+   * - 0 (leaves)
+     - 814 (294 ``buf_4``, 264 ``buf_8``, 134 ``buf_2``, 86 ``buf_1``,
+       36 ``buf_16``)
+     - 1 to 8 flops or SRAM clock pins within 200 um, mean 5.4
+
+Below a gate, the branch takes as many levels as its flop count needs (a
+lane gate's buffer is its leaf), so its gate hangs on the level above. The
+five FIR stage gates, whose flops spread over more than 900 um, take one more
+level and hang on the root. The three SRAM clock pins are leaf loads like
+the flops.
+
+Cause and fix
+-------------
+
+The first builds of this trial (tree stage only, not kept) used fixed sizes
+per level and no bound on a group's box. They read 1.589 to 2.172 ns at the
+slow corner on placement estimates (0.584 ns of skew), and three causes
+stood out in the worst arrivals:
+
+- Leaves of up to 750 um inside the FIR stage branches (flops in the two
+  rows north of ``u_fir_hist`` grouped with flops in band B). Bounding the
+  box fixed that, but left isolated flops on leaves of one or two.
+- The FIR stage gates' branches came last by about 0.3 ns, on their drivers'
+  long nets (289 fF of wire on ``u_stage5_gate``'s driver). They now take a
+  level more and hang one higher.
+- The placement estimate gives every clock wire 2.5 ohm/um, and the tree's
+  upper nets are routed on Metal4 and Metal5. The baseline read 0.453 ns of
+  skew at the tree stage and 0.574 ns at global route, so balancing on
+  placement estimates steered the wrong nets.
+
+The stage therefore sizes each buffer for 0.20 ns into its own load from the
+slow Liberty tables, then runs a global route of the placed design only for
+its parasitics. On those it moves the loads of one- and two-load buffers
+that come early to a neighbour of the same level and branch (46 loads, 54
+buffers removed), resizes top-down in three passes to bring each buffer's
+registers to the mean, and resizes the leaves once more after a last route.
+A step that lifts a late unit one level moved nothing in this run. The
+in-stage estimate (1.550 to 1.786 ns) was within 0.03 ns of the global route
+stage's own (1.524 to 1.772 ns).
+
+.. code-block:: text
+
+   clock tree join: 46 loads to other buffers, 54 tree buffers removed, mean 1.639 ns
+   clock tree balance: 301 buffers resized
+   clock tree balance: 94 buffers resized
+   clock tree balance: 36 buffers resized
+   clock tree lift: 0 moved, mean 1.672 ns
+   clock tree, slow corner, late: 4390 clock pins (flops and SRAMs), insertion 1.550 to 1.786 ns, mean 1.675 ns, skew 0.236 ns
+   clock tree built in 264 s
+
+Figures
+-------
+
+Arrivals are at the edge-triggered register and SRAM clock pins (late at the
+slow corner, early at the fast one), as ``report_tree`` gives them. The tree
+stage reads placement estimates, global route its own routes. Tree cells
+are the buffers and dummy loads, counted after the tree stage; neither
+global route repair nor its antenna step changed them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``chan-trunk-base``
+     - ``chan-trunk-trial``
+   * - tree cells
+     - 458 ``buf_16``, 545 ``buf_8``, 302 ``buf_4``, 326 inverters as
+       dummy loads
+     - 83 ``buf_16``, 351 ``buf_8``, 359 ``buf_4``, 152 ``buf_2``, 97 ``buf_1``
+   * - tree cell area (um2)
+     - 40,065.6
+     - 19,337.9
+   * - tree stage, slow: insertion (ns)
+     - 2.349 to 2.802, mean 2.588
+     - 1.546 to 1.959, mean 1.799
+   * - tree stage, slow: skew (ns)
+     - 0.453
+     - 0.414
+   * - tree stage, fast: insertion, skew (ns)
+     - 0.965 to 1.161, mean 1.059; 0.196
+     - 0.671 to 0.876, mean 0.811; 0.205
+   * - tree stage: setup, hold WNS before repair (ns)
+     - -0.966, -0.524
+     - -0.881, -0.296
+   * - tree stage: setup, hold WNS after repair (ns)
+     - +0.059, +0.048
+     - +0.177, +0.050
+   * - tree stage: hold buffers
+     - 473
+     - 318
+   * - global route, slow: insertion (ns)
+     - 2.306 to 2.880, mean 2.609
+     - 1.527 to 1.769, mean 1.667
+   * - global route, slow: skew (ns)
+     - 0.574
+     - 0.242
+   * - global route, fast: insertion, skew (ns)
+     - 0.916 to 1.181, mean 1.035; 0.264
+     - 0.610 to 0.755, mean 0.683; 0.145
+   * - global route: setup WNS, TNS after repair (ns)
+     - -0.041, -0.207
+     - +0.116, 0.000
+   * - global route: hold WNS after repair (ns)
+     - +0.050
+     - +0.054
+   * - global route: hold buffers
+     - 86
+     - 11
+   * - global route: overflow
+     - 0 (Metal2 62.94%)
+     - 0 (Metal2 62.50%)
+   * - global route: wire length (um)
+     - 2,942,488
+     - 2,887,401
+   * - clock pin slew, typical, global route (largest, pins over 150 ps)
+     - 0.380 ns, 985
+     - 0.123 ns, 0
+
+At global route the trial meets the specification's clock targets: the
+latest register at 1.769 ns against 1.8 ns, 0.242 ns of skew against
+0.25 ns, and 19,338 um2 of tree cells against 44,541 um2. The baseline's
+``clkbuf_0_u_averager/diff_clk/X`` drives 16 loads against the limit of 8;
+the trial has no fanout, slew or capacitance violator at global route.
+
+.. code-block:: text
+
+   global route, after repair, functional mode:
+   worst slack max 0.116
+   worst slack min 0.054
+   clock tree, slow corner, late: 4390 clock pins (flops and SRAMs), insertion 1.527 to 1.769 ns, mean 1.667 ns, skew 0.242 ns
+   clock tree, fast corner, early: 4390 clock pins (flops and SRAMs), insertion 0.610 to 0.755 ns, mean 0.683 ns, skew 0.145 ns
+
+Detailed route
+--------------
+
+The trial's global route database went on through ``5_2_detail_route.tcl``
+at 3 threads: 0 routing violations after 2,594 s, and the 10 antenna
+violations on the routed wires gone after one round (3,663 s in all).
+``flow/ptc_chan/trial/extracted_tree.tcl`` then extracted it with the kit's
+rules, scaled as sign-off scales them (capacitance 1.12 at the slow corner,
+0.88 at the fast one). No baseline was routed at 3 threads, so the routed
+reference is ``chan-route-7``, today's tree after its ECO rounds and its
+clock balance round (6 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, extracted, sign-off scaling)
+     - ``chan-route-7``
+     - ``chan-trunk-trial``
+   * - insertion, slow (ns)
+     - 2.202 to 2.665, mean 2.452
+     - 1.321 to 1.636, mean 1.515
+   * - skew, slow (ns)
+     - 0.463
+     - 0.315
+   * - insertion, fast (ns)
+     - 0.855 to 1.033
+     - 0.492 to 0.637, mean 0.575
+   * - skew, fast (ns)
+     - 0.178
+     - 0.145
+   * - setup, hold WNS (ns)
+     - +0.301, +0.017
+     - +0.210, +0.044
+   * - tree cell area (um2)
+     - 42,958
+     - 19,338
+   * - clock pin slew, typical (largest)
+     - not recorded
+     - 0.104 ns, none over 150 ps
+
+On the routed wires the insertion meets its target and the skew does not.
+4,362 of the 4,390 pins lie between 1.40 and 1.65 ns. The early end is the
+``u_lo_sin`` clock pin (1.321 ns) and the flops beside it, under
+``clkbuf_level3_7``, an ``sg13g2_buf_1`` with one load that the balance had
+chosen on the global route's parasitics to slow this isolated branch.
+Routed, the branch comes 0.19 ns before the mean. The late end is the
+``u_stage2_gate`` branch at 1.636 ns.
+
+.. code-block:: text
+
+   clock tree, slow corner, late: 4390 clock pins (flops and SRAMs), insertion 1.321 to 1.636 ns, mean 1.515 ns, skew 0.315 ns
+   clock tree, fast corner, early: 4390 clock pins (flops and SRAMs), insertion 0.492 to 0.637 ns, mean 0.575 ns, skew 0.145 ns
+   clock group sram            3 pins, slow 1.321 to 1.456 mean 1.403, fast 0.492 to 0.581 mean 0.531
+   detailed route, extracted, functional mode:
+   worst slack max 0.210
+   worst slack min 0.044
+
+The project's clock check (``flow/checks/clock_tree.tcl``, both corners and
+both modes, on these parasitics) passes against its bound of 0.5 ns, with
+the largest slew on the tree 0.264 ns at ``clkbuf_level1_12/A`` (slow). The
+extracted database also shows 2.58 ns of slew against 2.51 ns on
+``tbl_wdata[27]`` (``u_regs/_2096_``, an ``sg13g2_nor2_1``, and the two
+repair buffers it drives) and ``u_fir/place13620/X`` at a fanout of 15, of
+which 7 are antenna diodes. Neither is a clock net, and no routed baseline
+at 3 threads exists to compare them with.
+
+What failed or was not checked
+------------------------------
+
+- The skew target is met at global route only. On placement estimates (the
+  tree stage's own figures, as for the baseline) the skew is 0.414 ns, and
+  on the routed, extracted database 0.315 ns. The balance trusts one global
+  route's parasitics, and a branch slowed with a one-load ``sg13g2_buf_1``
+  did not keep its delay once routed.
+- The margins are thin: 0.031 ns of insertion and 0.008 ns of skew at global
+  route, while the in-stage route put the earliest register 0.026 ns later
+  than the stage's own route did.
+- The ECO rounds (``5_3_eco.tcl``), the clock balance round and ``make
+  signoff`` were not run on the trial. The ECO's leaf buffers for gates that
+  drive flops and its net splits should find nothing to do, since every gate
+  drives one buffer and no net has more than 8 loads, but that is unchecked.
+- The shift mode's constraints were read only by the project's clock check
+  after detailed route. As in the baseline, the stages repair and report
+  hold with the test controls free, and shift setup was not reported.
+- No detailed route of the baseline was run at 3 threads, so the routed
+  baseline figures are those of ``chan-route-7`` (6 threads, after its ECO
+  rounds and clock balance round).
+- The specification's clock-tree section still describes today's tree.
