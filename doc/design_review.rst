@@ -8,9 +8,10 @@ made on. Each was fixed in the plan and then in the design, and the fix
 column gives the design as built.
 
 The last column gives the latest result of the test or run that covers the
-finding. ``chan-signoff-4`` and ``top-signoff-3`` are the whole sign-off runs
-of the two levels inside ``make signoff`` of the build ``signoff-clean-1``
-(``runs/signoff-clean-1.rst``, RTL ``dac4e43``). Their bench runs pass on the
+finding. ``chan-signoff-5`` and ``top-signoff-4`` are the whole sign-off runs
+of the two levels inside ``make signoff`` of the build ``signoff-clean-2``
+(``runs/signoff-clean-2.rst``, RTL ``dac4e43``), one invocation from an
+empty build folder at ``5fbda69``. Their bench runs pass on the
 RTL and on the final netlist. ``function_top`` is ``signoff run
 signoff/ptc_top.toml --only lock,design,bench,coverage,mutants`` on
 ``dac4e43``.
@@ -48,7 +49,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``beam_tvalid`` and ``beam_tdata`` are registers. A frame dropped at a
        full buffer is counted in ``FRAME_DROPS``.
      - ``ptc_top_tb`` ``test=stream``
-     - pass in ``top-signoff-3``. In ``function_top`` ``FRAME_DROPS``
+     - pass in ``top-signoff-4``. In ``function_top`` ``FRAME_DROPS``
        equals the frames not received.
    * - R2
      - A posted table write is overtaken by ``CONTROL.RUN`` on the north
@@ -58,7 +59,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``ptc_bridge`` holds ``s_axi_bvalid`` until it arrives, and
        ``ptc_chan_regs`` alone decides a refusal.
      - ``ptc_top_tb`` and ``ptc_chan_tb`` ``test=config``
-     - pass in ``top-signoff-3`` and ``chan-signoff-4``
+     - pass in ``top-signoff-4`` and ``chan-signoff-5``
    * - R3
      - A forwarded read reply splits a two-beat pilot message, and the top
        pairs the wrong beats.
@@ -67,7 +68,7 @@ the same run on ``signoff/ptc_chan.toml``.
        (``ptc_pkg``). ``ptc_pilot_collect`` assembles each channel's pair in
        a register of its own, matched by ``seq``.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=links``
-     - pass in ``chan-signoff-4`` and ``top-signoff-3``
+     - pass in ``chan-signoff-5`` and ``top-signoff-4``
    * - R4
      - At L = 128, 144-cycle rounds fall behind the dumps and the latency
        grows past 190 cycles.
@@ -76,7 +77,7 @@ the same run on ``signoff/ptc_chan.toml``.
        cycles, and each partition has one link register in each direction.
        The plan's worst case was 169 cycles.
      - ``ptc_top_tb`` ``test=workload`` and ``test=latency``
-     - pass in ``top-signoff-3``, with ``FIGURE correction_latency_cycles``
+     - pass in ``top-signoff-4``, with ``FIGURE correction_latency_cycles``
        148 at ``test=workload`` (L = 16) and 108 to 148 over the runs,
        against 190
    * - R5
@@ -86,7 +87,7 @@ the same run on ``signoff/ptc_chan.toml``.
        and the drift log at 0xA000. The map is in the interface
        specification.
      - ``ptc_top_tb`` ``test=config``
-     - pass in ``top-signoff-3``
+     - pass in ``top-signoff-4``
    * - R6
      - A zero averager state or a switched-off pilot makes C wrap or the
        reciprocal undefined.
@@ -95,7 +96,7 @@ the same run on ``signoff/ptc_chan.toml``.
        saturates C to Q2.16, and keeps the channel's C when D is below
        ``THRESHOLD`` or 0, counting the event.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=pilots``
-     - pass in ``chan-signoff-4`` and ``top-signoff-3``
+     - pass in ``chan-signoff-5`` and ``top-signoff-4``
    * - R7
      - ``ctl_sync`` mid-period leaves partial sums, stale history and
        channels out of step.
@@ -105,7 +106,7 @@ the same run on ``signoff/ptc_chan.toml``.
        drops the open period without a dump, loads the averager and empties
        the history.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``
-     - pass in ``chan-signoff-4`` and ``top-signoff-3``
+     - pass in ``chan-signoff-5`` and ``top-signoff-4``
    * - R8
      - Edge SRAMs leave outline points over 150 um from a spare group.
      - medium
@@ -119,7 +120,7 @@ the same run on ``signoff/ptc_chan.toml``.
        point 130.2 um from a spare cell. Top: 129 groups, 6.46% of its logic
        area, farthest core point outside the partitions 140.1 um
        (``make check-chan-physical``, ``make check-top-physical`` in
-       ``signoff-clean-1``).
+       ``signoff-clean-2``).
    * - R9
      - Neither level measures the drop along the partition's TopMetal1.
      - medium
@@ -128,9 +129,9 @@ the same run on ``signoff/ptc_chan.toml``.
        workload.
      - ``signoff`` ``ir`` at both levels
      - pass. Partition 0.443% (VDD) and 0.400% (VSS) at the workload
-       (``chan-signoff-4``). Top 0.508% (VDD) and 0.687% (VSS), and 1.19% and
+       (``chan-signoff-5``). Top 0.508% (VDD) and 0.687% (VSS), and 1.19% and
        1.36% at 1.25 x with the partition's, against 2.0%
-       (``top-signoff-3``).
+       (``top-signoff-4``).
    * - R10
      - The widths of SRAM, halo and east column exceed the partition and the
        top region.
@@ -145,7 +146,7 @@ the same run on ``signoff/ptc_chan.toml``.
        912.00 um wide, channels and east strip 19.68 um, strips 18.90 um,
        die 6,515.04 x 1,277.64 um, aspect 5.10
        (``make check-top-physical``, floorplan widths, in
-       ``signoff-clean-1``).
+       ``signoff-clean-2``).
    * - S1
      - Restarts at an arbitrary sample rotate the two pilots against each
        other by 2 pi x 2n / 16 (pilots in bins 3 and 5, L = 16). At n = 4
@@ -156,7 +157,7 @@ the same run on ``signoff/ptc_chan.toml``.
        restarts.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``, model test
        ``test_pilot_phases_same_after_every_restart``
-     - pass in ``chan-signoff-4`` and ``top-signoff-3``, and the model test
+     - pass in ``chan-signoff-5`` and ``top-signoff-4``, and the model test
        at commit ``19b4d8c``
    * - S2
      - A 128-bit log record read as four words can be overwritten between
@@ -165,7 +166,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - In ``ptc_log`` a read of word 0 copies words 1 to 3 of the record
        into a holding register, and reads of words 1 to 3 return them.
      - ``ptc_top_tb`` ``test=log``
-     - pass in ``top-signoff-3``
+     - pass in ``top-signoff-4``
    * - M1
      - Mutant 22 of ``ptc_chan`` (``rtl/ptc_fir.sv`` line 285) moves the
        lower limit of the FIR output from -2^23 to -2^22, and no run
@@ -225,10 +226,10 @@ the same run on ``signoff/ptc_chan.toml``.
        ``make check-top-antenna`` (the kit's deck as shipped);
        ``check_input_pins`` in the partition's stages
      - partition: sign-off ``antenna`` and the kit's deck pass
-       (``chan-signoff-4``, ``make check-chan-antenna``: 0 polygons), 148
+       (``chan-signoff-5``, ``make check-chan-antenna``: 0 polygons), 148
        inputs each on one buffer within 28.2 um of its pin. Top: sign-off
        ``antenna`` passes with no note on the partitions' inputs
-       (``top-signoff-3``), and the kit's deck on the merged GDS marks
+       (``top-signoff-4``), and the kit's deck on the merged GDS marks
        nothing (0 polygons) (``make check-top-antenna``).
    * - F2
      - The partition's tree is 1,904 ``sg13g2_buf_16`` (89,082 um2), with
@@ -239,10 +240,13 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-chan-physical`` (clock tree), ``chan-route-6``
      - tree cells 42,958 um2 against 89,082 (48%); clock network power
        12.57 against 18.65 mW; insertion 2.335 ns and skew 0.441 ns at the slow
-       corner (``chan-signoff-4``), so the targets of 1.8 and 0.25 ns are
+       corner (``chan-signoff-5``), so the targets of 1.8 and 0.25 ns are
        missed (``runs/chan-route-7.rst`` gives what limits them). The
        project's clock check passes at 0.463 ns against its 0.5 ns bound
-       after the clock balance round (0.554 ns before).
+       after the clock balance round (0.554 ns before). A tree built by
+       levels (``runs/chan-trunk-trial.rst``, not in the build) reads
+       1.321 to 1.636 ns and 0.315 ns of skew once routed, with 19,338 um2
+       of tree cells.
    * - F3
      - The top's tree was balanced on placement estimates that put ``clk``'s
        tree 0.6 ns longer than extraction did, so the partitions' registers
@@ -254,14 +258,14 @@ the same run on ``signoff/ptc_chan.toml``.
        latency, the ECO rounds trim each group's root chain on the routed
        parasitics, and the clock check fails when two group means differ by
        more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-1``
+     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-2``
      - pass: the group means lie within 0.116 ns at the slow corner on
        sign-off's parasitics (``aclk`` 4.209, ``u_chan0`` 4.188, ``clk``
        4.174, ``u_chan2`` 4.166, ``u_chan3`` 4.095, ``u_chan1`` 4.094 ns;
-       ``make check-top-physical`` in ``signoff-clean-1``). The extra hold uncertainty stays
+       ``make check-top-physical`` in ``signoff-clean-2``). The extra hold uncertainty stays
        in the repair at global route only, where the estimates put ``clk``'s
        flops 0.37 ns, ``aclk``'s 0.14 ns and the partitions 0.11 to 0.33 ns
-       later than the routed extraction (``signoff-clean-1``, stages
+       later than the routed extraction (``signoff-clean-2``, stages
        ``5_1b_repair`` and ``5_3_eco``). The ECO rounds repair hold on the
        routed parasitics without it.
    * - F4
@@ -274,7 +278,7 @@ the same run on ``signoff/ptc_chan.toml``.
        (floorplan widths)
      - die 6,515.04 x 1,277.64 um (8,323,876 um2) within its goal,
        channels 19.68 um, aspect 5.10, no global-route overflow
-       (``top-signoff-3`` goals, ``signoff-clean-1``). The row in
+       (``top-signoff-4`` goals, ``signoff-clean-2``). The row in
        ``signoff/pending`` is gone.
    * - F5
      - The partition's ECO stage was unused: its incremental route stopped on
@@ -284,7 +288,7 @@ the same run on ``signoff/ptc_chan.toml``.
        of its own, routing only the nets they change
        (``flow/common/eco.tcl``).
      - ``chan-route-6`` rounds ``5_3_eco`` and ``5_4_eco``
-     - partition (``signoff-clean-1``): three ECO rounds routed 545, 64
+     - partition (``signoff-clean-2``): three ECO rounds routed 545, 64
        and 4 nets again, and the clock balance round 77. Top: round 1
        routed 80 nets again (scan-out gates, a group chain buffer, six gate
        chain buffers out, hold buffers), round 2 two nets (two gate chain
@@ -297,7 +301,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make signoff`` (``flow/signoff.sh``) and the four-state check
        (``tests/xprop/xprop.sh``, seen to fail on an unreset flop).
      - ``make check-chan-xprop``, ``make check-top-xprop``
-     - ``make signoff`` of ``signoff-clean-1``: PASS, with SIGNOFF PASS at both levels and every project script passing (``runs/signoff-clean-1.rst``). The
+     - ``make signoff`` of ``signoff-clean-2``: PASS in one invocation
+       from an empty build folder at ``5fbda69``, with SIGNOFF PASS at both
+       levels and every project script passing (``runs/signoff-clean-2.rst``). The
        four-state check passes on both final netlists and fails on a copy
        with an unreset ``s_axi_bvalid`` flop (``tests/xprop/xprop_fail.sh``).
    * - F7
@@ -318,7 +324,8 @@ the same run on ``signoff/ptc_chan.toml``.
        definition against ``die_area_um2``.
      - ``runs/``, ``make check-chan-physical`` (utilisation)
      - ``runs/chan-route-7.rst``, ``runs/top-route-19.rst``,
-       ``runs/signoff-clean-1.rst``; utilisation by the locked definition
+       ``runs/signoff-clean-1.rst``, ``runs/signoff-clean-2.rst``,
+       ``runs/chan-trunk-trial.rst``; utilisation by the locked definition
        57.95% (partition) and 56.22% (top), each die within its goal
        (``make check-chan-physical``, ``make check-top-physical``).
    * - F9
@@ -332,8 +339,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``top-route-19``, ``top-route-20``, sign-off ``antenna``
      - antenna nets at global route 116 to 58, after detailed routing 24 to
        8, none of them on the beam stream, and no violation after one round
-       (``signoff-clean-1``); sign-off ``antenna`` passes
-       (``top-signoff-3``).
+       (``signoff-clean-2``); sign-off ``antenna`` passes
+       (``top-signoff-4``).
    * - F10
      - The top region draws its current over up to 1,000 um of TopMetal1
        from the bus, and its drop at the workload was 1.03% on VSS and
@@ -341,9 +348,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - high
      - A second set of TopMetal1 pairs over the region and 20 um VSS stubs
        (``flow/ptc_top/2_3_pdn.tcl``).
-     - sign-off ``ir`` (``top20_check``, ``top-signoff-3``)
+     - sign-off ``ir`` (``top20_check``, ``top-signoff-4``)
      - pass: 0.687% (VSS) and 0.508% (VDD) at the workload with the
-       partitions' power (``top-signoff-3``), against 1.03% and 0.86% on the
+       partitions' power (``top-signoff-4``), against 1.03% and 0.86% on the
        earlier grid without it (``top20_check``)
    * - F11
      - On the routed top, the flops behind ``u_beam``'s slot 2 gate came
@@ -361,8 +368,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - high
      - The strip stays at 18.90 um, proved by global route of the chosen
        outline before detailed routing.
-     - global route of ``signoff-clean-1``
-     - no overflow at global route in ``signoff-clean-1``
+     - global route of ``signoff-clean-2``
+     - no overflow at global route in ``signoff-clean-2``
    * - P2
      - The beam stream's output budget counts 4.455 ns from the clock pin and
        leaves out the tree's insertion and OCV.
@@ -370,8 +377,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - No change. Port budgets count from the mean clock arrival at the
        registers, as sign-off defines them, and the port registers are
        timed with propagated clocks and 5% OCV.
-     - sign-off ``slack`` output setup, ``top-signoff-3``
-     - pass: sign-off ``slack`` at every corner in both modes, beam outputs included (``top-signoff-3``)
+     - sign-off ``slack`` output setup, ``top-signoff-4``
+     - pass: sign-off ``slack`` at every corner in both modes, beam outputs included (``top-signoff-4``)
    * - P3
      - The trunk reaches the four partitions with 0.4 to 1.75 ns of latency
        and ``aclk`` has no target, so aclk-to-clk paths fail hold and the
@@ -381,11 +388,11 @@ the same run on ``signoff/ptc_chan.toml``.
        registers, with the partition's own latency from its timing view, and
        pads ``aclk`` to ``clk``. The clock check fails when two group means
        differ by more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-1``
+     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-2``
      - pass: the group means lie within 0.116 ns at the slow corner on
        sign-off's parasitics (``aclk`` 4.209, ``u_chan0`` 4.188, ``clk``
        4.174, ``u_chan2`` 4.166, ``u_chan3`` 4.095, ``u_chan1`` 4.094 ns;
-       ``make check-top-physical`` in ``signoff-clean-1``).
+       ``make check-top-physical`` in ``signoff-clean-2``).
    * - P4
      - No chip tap can be joined from the north edge: every tap lies behind
        a TopMetal2 line of the other net.
@@ -396,8 +403,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``flow/ptc_top/2_3_pdn.tcl`` tap check (fails on a moved tap,
        ``tests/flow/supply_taps_fail.sh``), sign-off ``lvs`` and ``ir``,
        ``make check-top-physical`` (taps)
-     - the stage's tap check passes in ``signoff-clean-1``; sign-off
-       ``lvs`` and ``ir`` pass (``top-signoff-3``); the taps carry 31.1 to 35.4 mA (VDD) and 16.5 to 49.8 mA (VSS)
+     - the stage's tap check passes in ``signoff-clean-2``; sign-off
+       ``lvs`` and ``ir`` pass (``top-signoff-4``); the taps carry 31.1 to 35.4 mA (VDD) and 16.5 to 49.8 mA (VSS)
        and add up to the rail's 172.3 mA (``make check-top-taps``)
    * - P5
      - The two north-strip TopMetal2 lines sit over rails of one net, so one
@@ -405,8 +412,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - low
      - None. pdngen joins each line to its own net's straps, and the grid
        check passes.
-     - sign-off ``grid``, ``top-signoff-3``
-     - pass (``top-signoff-3``)
+     - sign-off ``grid``, ``top-signoff-4``
+     - pass (``top-signoff-4``)
    * - P6
      - The IR shares of 1.0% a level at 1.25 x add up to 2.0%, not under it.
      - low
@@ -414,7 +421,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - sign-off ``ir`` at both levels
      - pass: partition 0.443% (VDD) and 0.400% (VSS), top 0.508% and
        0.687%, sums at 1.25 x 1.19% and 1.36% against 2.0%
-       (``chan-signoff-4``, ``top-signoff-3``)
+       (``chan-signoff-5``, ``top-signoff-4``)
    * - P7
      - The plan's top utilisation counts the die's margin rows as core.
      - medium
@@ -454,7 +461,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - No RTL change: the dump registers hold the period's sums until the
        next dump. The specification now says so.
      - ``ptc_chan_tb`` ``test=pilots``
-     - pass in ``chan-signoff-4``
+     - pass in ``chan-signoff-5``
    * - P11
      - The outcome of ``ctl_run`` falling during an averager update is not
        specified.
@@ -462,4 +469,4 @@ the same run on ``signoff/ptc_chan.toml``.
      - The specification states that an update that has started completes
        and its message leaves.
      - ``ptc_chan_tb`` ``test=restart``
-     - pass in ``chan-signoff-4``
+     - pass in ``chan-signoff-5``

@@ -11,8 +11,8 @@ are given in the interface specification and the behaviour behind them in
 the specification.
 
 Every figure in these notes comes from the databases of the build
-``signoff-clean-1`` (``make signoff`` from an empty build folder, RTL
-``dac4e43``) and its sign-off runs ``chan-signoff-4`` and ``top-signoff-3``,
+``signoff-clean-2`` (``make signoff`` from an empty build folder, RTL
+``dac4e43``) and its sign-off runs ``chan-signoff-5`` and ``top-signoff-4``,
 unless a run or database is named beside it.
 
 Outline and pins
@@ -207,7 +207,9 @@ its pocket of ten rows.
 
 ``make handoff`` writes the chip's views of both levels into
 ``build/handoff/`` from the signed-off databases, and reads each back. For
-``ptc_top`` these are a LEF abstract with antenna data on every signal pin,
+``ptc_top`` these are a LEF abstract with antenna data on every signal pin
+(a gate area on every input but the ten that no gate reads:
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and the two ``prot`` fields),
 Liberty and SPEF at the three corners, the constraints of both modes, the
 GDS and a netlist with supply pins. The abstract blocks every metal layer
 over the whole outline, so the chip reaches the block only at its pins and
@@ -260,7 +262,7 @@ At the workload (``test=workload``, typical corner, 1.2 V) the block draws
 172.34 mA a rail, the four partitions at their own run's power
 included. Each tap's current below is the sum over the grid's resistors
 that leave the tap's shape in sign-off's static IR solution of
-``top-signoff-3`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
+``top-signoff-4`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
 five taps of a rail add up to its current (``make check-top-taps``). Taps
 are numbered from the west, as in the table above.
 
@@ -330,7 +332,7 @@ path carries for jitter.
 
 The worst paths between the clocks show what a phase error would take. The
 project's clock check times them on sign-off's layout and parasitics of
-``top-signoff-3`` with the functional constraints and propagated clocks,
+``top-signoff-4`` with the functional constraints and propagated clocks,
 and prints the worst path from each clock to the other:
 
 .. list-table::

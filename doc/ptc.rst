@@ -861,7 +861,7 @@ Hold repair at global route counts an extra 0.20 ns of uncertainty at the
 partitions' and SRAMs' clock pins and 0.30 ns from ``clk`` to ``aclk``. At
 that stage the estimates put the ``clk`` flops 0.37 ns, the ``aclk`` flops
 0.14 ns and the partitions 0.11 to 0.33 ns later than the routed extraction
-does (``signoff-clean-1``), so the groups' differences are wrong by up to
+does (``signoff-clean-2``), so the groups' differences are wrong by up to
 0.26 ns there. The ECO rounds repair hold on the routed parasitics without
 the extra uncertainty.
 

@@ -2,24 +2,25 @@ Release 1.0
 ===========
 
 Release 1.0 of Spinel-PTC is the RTL of ``dac4e43`` and the flow of commit
-``13e4669``, built by ``make signoff`` as the build ``signoff-clean-1``
-(``runs/signoff-clean-1.rst``). The documents of the release were written
-from that build and committed after it; they change nothing that the flow
-or a sign-off verdict reads.
+``5fbda69``, built by one ``make signoff`` from an empty build folder as the
+build ``signoff-clean-2`` (``runs/signoff-clean-2.rst``). The documents of
+the release were written from that build and committed after it; they
+change nothing that the flow or a sign-off verdict reads.
 
 ``signoff run --release`` passes at both levels on that build's final
-databases: ``release-chan`` (``signoff run signoff/ptc_chan.toml --release -j 4``)
-and ``release-top`` (``signoff run signoff/ptc_top.toml --release -j 6``).
+databases: ``release-chan-2`` (``signoff run signoff/ptc_chan.toml --release -j 6``)
+and ``release-top-2`` (``signoff run signoff/ptc_top.toml --release -j 8``).
 Both report SIGNOFF PASS, with 30 checks for ``ptc_chan`` and 31 for
 ``ptc_top``, and nothing is listed as open under a sign-off check.
 
 .. code-block:: text
 
-   release-chan: SIGNOFF PASS ptc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   release-top: SIGNOFF PASS ptc_top: 31 passed; not applicable: frozen, rebuilt, faults
+   release-chan-2: SIGNOFF PASS ptc_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release-top-2: SIGNOFF PASS ptc_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``make handoff`` wrote the chip integrator's views of both levels from the
-same databases and read each back (82 s; each view read back with OpenSTA, OpenROAD and KLayout).
+same databases and read each back (76 s; each view read back with
+OpenSTA, OpenROAD and KLayout).
 
 Duration
 --------
@@ -32,51 +33,53 @@ The flow stages of the build, each in its own run on its pinned cores:
    * - stage
      - ``ptc_chan`` (s)
      - ``ptc_top`` (s)
-   * - synthesis
-     - 70
-     - 23
-   * - floorplan, power grid, placement, scan stitching, spares
-     - 235
-     - 301
+   * - synthesis and floorplan
+     - 78
+     - 44
+   * - power grid, placement, scan stitching, spares
+     - 161
+     - 283
    * - clock tree
-     - 106
-     - 97
+     - 120
+     - 78
    * - global route, repair and antennas
-     - 371
-     - 390
+     - 387
+     - 425
    * - detailed route with antenna rounds
-     - 2,166
-     - 1,078
+     - 2,128
+     - 1,772
    * - ECO rounds
-     - 1,305, 910 and 609
-     - 473 and 456
+     - 1,457, 731 and 725
+     - 654 and 587
    * - clock balance round
-     - 718
+     - 719
      -
+   * - fill, views, GDS and the kit's density deck
+     - 487
+     - 776
    * - sign-off run
-     - 1,875
-     - 2,060
+     - 1,731
+     - 1,982
 
-The last invocation of ``make signoff`` (``build/signoff_run/times.txt``),
-which reran the top's ECO rounds, both sign-off runs and every script:
+The whole ``make signoff`` (``build/signoff_run/times.txt``):
 
 .. code-block:: text
 
-   chan-flow                     2 s  PASS
-   chan-signoff               1875 s  PASS
-   top-flow                   1969 s  PASS
-   chan-scan-flush              58 s  PASS
+   chan-flow                  6994 s  PASS
+   chan-signoff               1731 s  PASS
+   top-flow                   4622 s  PASS
+   chan-scan-flush              38 s  PASS
    chan-xprop                    5 s  PASS
-   chan-physical               148 s  PASS
-   chan-tm2                      3 s  PASS
-   chan-antenna-deck           895 s  PASS
-   top-signoff                2060 s  PASS
-   top-scan-flush              183 s  PASS
-   top-xprop                    25 s  PASS
-   flat-sta                    507 s  PASS
-   top-physical                118 s  PASS
-   top-tm2                       4 s  PASS
-   top-antenna-deck           1744 s  PASS
+   chan-physical               131 s  PASS
+   chan-tm2                      1 s  PASS
+   chan-antenna-deck           827 s  PASS
+   top-signoff                1982 s  PASS
+   top-scan-flush              138 s  PASS
+   top-xprop                    26 s  PASS
+   flat-sta                    442 s  PASS
+   top-physical                107 s  PASS
+   top-tm2                       3 s  PASS
+   top-antenna-deck           1374 s  PASS
    make signoff: PASS
 
 Targets and results
@@ -92,39 +95,39 @@ Targets and results
    * - throughput
      - 1.0 sample a channel a cycle
      - 1.0 at both levels
-     - ``chan-signoff-4``, ``top-signoff-3`` (bench)
+     - ``chan-signoff-5``, ``top-signoff-4`` (bench)
    * - pilot dump to correction in use
      - at most 190 cycles
      - 148 cycles at ``test=workload``
-     - ``top-signoff-3`` (bench)
+     - ``top-signoff-4`` (bench)
    * - coverage
      - 90% lines and branches
      - ``ptc_chan`` 100% / 100%, ``ptc_top`` 100% / 99.0%
-     - ``function_chan``, ``function_top``; coverage passes in ``chan-signoff-4``, ``top-signoff-3``
+     - ``function_chan``, ``function_top``; coverage passes in ``chan-signoff-5``, ``top-signoff-4``
    * - mutants
      - 85% of 30, 70% of 20 in control
      - ``ptc_chan`` 96.7%, 100%; ``ptc_top`` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3)
-     - ``chan-signoff-4``, ``top-signoff-3``
+     - ``chan-signoff-5``, ``top-signoff-4``
    * - size
      - ceiling 1.5 x the planned cells
      - 39,951 logic cells a partition, 20,747 at the top, 180,551 in all
-     - ``chan-signoff-4``, ``top-signoff-3`` (size)
+     - ``chan-signoff-5``, ``top-signoff-4`` (size)
    * - timing, 8.505 ns
      - setup and hold >= 0 in both modes at every corner
      - ``ptc_chan`` setup +0.186 ns, hold +0.016 ns; ``ptc_top`` setup +0.126 ns, hold +0.094 ns
-     - ``chan-signoff-4``, ``top-signoff-3``
+     - ``chan-signoff-5``, ``top-signoff-4``
    * - flat timing
      - both levels' netlists and parasitics
      - pass at both corners in both modes: worst setup +0.040 ns (slow, across a partition edge), worst hold +0.016 ns (fast, inside a partition), +0.149 ns across a partition edge
-     - ``make flat-sta`` in ``signoff-clean-1``
+     - ``make flat-sta`` in ``signoff-clean-2``
    * - partition clock tree
      - insertion <= 1.8 ns, skew <= 0.25 ns at slow, tree cells halved
      - insertion 2.335 ns, skew 0.441 ns (missed); tree cells 42,958 against 89,082 um2
-     - ``chan-signoff-4``, ``runs/chan-route-7.rst``
+     - ``chan-signoff-5``, ``runs/chan-route-7.rst``
    * - clock arrival windows
      - port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ)
      - port skew 0.238 / 0.120 ns, clock slew 120.1 / 59.7 ps (partition / top)
-     - ``chan-signoff-4``, ``top-signoff-3``
+     - ``chan-signoff-5``, ``top-signoff-4``
    * - top clock groups
      - group means within 0.15 ns at slow
      - 0.116 ns, ``aclk`` 4.209 ns to ``u_chan1`` 4.094 ns; the top's ``clk`` flops within 0.236 ns
@@ -132,11 +135,11 @@ Targets and results
    * - power at the workload
      - reported
      - ``ptc_chan`` 42.0 mW, of which the clock network 12.57 mW; ``ptc_top`` 206.8 mW with the four partitions at their own run's figure
-     - ``chan-signoff-4``, ``top-signoff-3``
+     - ``chan-signoff-5``, ``top-signoff-4``
    * - IR drop
      - 0.8% a level at the workload, 2.0% in sum at 1.25 x
      - ``ptc_chan`` 0.443%, ``ptc_top`` 0.687% (1.03% on the earlier grid, ``top20_check``); sums at 1.25 x 1.19% (VDD) and 1.36% (VSS)
-     - ``chan-signoff-4``, ``top-signoff-3``
+     - ``chan-signoff-5``, ``top-signoff-4``
    * - supply taps
      - current of each tap at the workload
      - 31.1 to 35.4 mA (VDD) and 16.5 to 49.8 mA (VSS) of 172.3 mA a rail, adding up to the rail current
@@ -144,11 +147,11 @@ Targets and results
    * - partition outline
      - die-area goal 1,943,000 um2
      - 1,376.16 x 1,239.84 um, 1,706,218 um2
-     - ``chan-signoff-4`` (goals)
+     - ``chan-signoff-5`` (goals)
    * - top outline
      - die-area goal 8,324,000 um2, channels <= 20 um, 5:1
      - 6,515.04 x 1,277.64 um, 8,323,876 um2, channels 19.68 um, aspect 5.10
-     - ``top-signoff-3`` (goals), ``make check-top-physical``
+     - ``top-signoff-4`` (goals), ``make check-top-physical``
    * - utilisation
      - 52% (partition), 54% (top)
      - 57.95% (partition) and 56.22% (top) by the locked definition: both denser than the target, each die within its goal
@@ -156,15 +159,15 @@ Targets and results
    * - congestion
      - no overflow
      - 0 overflows at global route at both levels
-     - ``signoff-clean-1``
+     - ``signoff-clean-2``
    * - antenna
      - zero violations, the kit's deck clean
      - sign-off ``antenna`` passes at both levels with antenna data on all 274 partition pins; the kit's deck as shipped marks nothing on either final GDS (0 polygons; the top with the partitions merged in)
-     - ``chan-signoff-4``, ``top-signoff-3``, ``make check-*-antenna``
+     - ``chan-signoff-5``, ``top-signoff-4``, ``make check-*-antenna``
    * - DRC, LVS, density
      - clean
      - clean at both levels (drc with the density deck, lvs)
-     - ``chan-signoff-4``, ``top-signoff-3``
+     - ``chan-signoff-5``, ``top-signoff-4``
    * - TM2.bR
      - 5 um between wide TopMetal2 lines
      - pass at both levels
@@ -180,17 +183,15 @@ Targets and results
    * - sign-off
      - SIGNOFF PASS at both levels
      - SIGNOFF PASS at both levels (30 and 31 checks), and with ``--release``
-     - ``chan-signoff-4``, ``top-signoff-3``, ``release-chan``, ``release-top``
+     - ``chan-signoff-5``, ``top-signoff-4``, ``release-chan-2``, ``release-top-2``
 
 
 Open at release
 ---------------
 
 - The partition's clock-tree targets of 1.8 ns insertion and 0.25 ns skew at
-  the slow corner are missed (insertion 2.335 ns and skew 0.441 ns at sign-off, ``runs/chan-route-7.rst``).
-  Sign-off's clock checks pass, and so does the project's clock check
-  against its 0.5 ns bound.
-- Review row P9 has no run aimed at it.
-- ``make signoff`` was started again three times in one build folder as the
-  flow changed, so no uninterrupted run from an empty folder at this commit
-  exists.
+  the slow corner are missed (insertion 2.335 ns and skew 0.441 ns at
+  sign-off, ``runs/chan-route-7.rst``). Sign-off's clock checks pass, and
+  so does the project's clock check against its 0.5 ns bound. A tree built
+  by levels reads 1.636 ns and 0.315 ns once routed
+  (``runs/chan-trunk-trial.rst``) and is not in this release.

@@ -44,3 +44,7 @@ top-route-20,ptc_top,dac4e43,5_4_eco (two ECO rounds),+0.207 (flow extraction; s
 chan-route-7,ptc_chan,dac4e43,5_6_clock_balance (after the three ECO rounds of chan-route-6),+0.301 (flow extraction; sign-off scaling),0.000,+0.017,0,0,,clock balance round: 38 clock pins moved; skew at slow 0.554 to 0.463 ns; 77 nets routed again
 signoff-clean-1,ptc_chan,dac4e43,final (make signoff from an empty build folder; chan-signoff-4),+0.186 (sign-off),0.000,+0.016,0,0 (drc),764681 (cell area),same databases as chan-route-6 and chan-route-7; SIGNOFF PASS 30 checks; power 42.0 mW; IR 0.443%; own checks pass (clock skew 0.463 ns)
 signoff-clean-1,ptc_top,dac4e43,final (make signoff from an empty build folder; top-signoff-3),+0.126 (sign-off),0.000,+0.094,0,0 (drc),543797 (cell area),region straps doubled and 20 um VSS stubs; gate and group chains trimmed in two ECO rounds; SIGNOFF PASS 31 checks; IR 0.687%; clock groups 0.116 ns; flat setup +0.040 ns
+chan-trunk-base,ptc_chan,dac4e43,5_1_global_route (3 threads; today's tree stage),-0.041 (global route),-0.207,+0.050,0,,,baseline of chan-trunk-trial; clock insertion 2.306 to 2.880 ns and skew 0.574 ns at slow (global route); tree cells 40066 um2
+chan-trunk-trial,ptc_chan,dac4e43,5_2_detail_route (3 threads; flow/ptc_chan/trial/4_1_cts_trunk.tcl),+0.210 (flow extraction; sign-off scaling),,+0.044,0,0 (antenna 10 then 0 after one round),,tree built by levels; clock insertion 1.321 to 1.636 ns and skew 0.315 ns at slow once routed (0.242 ns at global route); tree cells 19338 um2; not in the build
+signoff-clean-2,ptc_chan,dac4e43,final (one make signoff from an empty build folder at 5fbda69; chan-signoff-5),+0.186 (sign-off),0.000,+0.016,0,0 (drc),764681 (cell area),databases equal signoff-clean-1's byte for byte; SIGNOFF PASS 30 checks; release-chan-2 passes
+signoff-clean-2,ptc_top,dac4e43,final (one make signoff from an empty build folder at 5fbda69; top-signoff-4),+0.126 (sign-off),0.000,+0.094,0,0 (drc),543797 (cell area),databases equal signoff-clean-1's byte for byte; SIGNOFF PASS 31 checks; make signoff: PASS in one invocation

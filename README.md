@@ -12,61 +12,66 @@ stream. The specification is `doc/ptc.rst`, the ports and registers are in
 `doc/interface.rst`, the design review with its results is
 `doc/design_review.rst`, and the integration notes are `doc/integration.rst`.
 
-![The top as built in signoff-clean-1: the region with the two logs west, the four partitions (abstracts, black), the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
+![The top as built in signoff-clean-2: the region with the two logs west, the four partitions (abstracts, black), the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
 
-Both levels are signed off. `make signoff` of the build `signoff-clean-1`
-rebuilt the partition and the top from synthesis to their final GDS and gave
-SIGNOFF PASS for `ptc_chan` (`chan-signoff-4`, 30 checks) and for `ptc_top`
-(`top-signoff-3`, 31 checks), and every project script passed (`make signoff: PASS`).
-`signoff run --release` passes at both levels (`release-chan`,
-`release-top`), and release 1.0 is `runs/release-1.0.rst`. The partition's
-clock-tree targets of 1.8 ns insertion and 0.25 ns skew are still missed;
-they are listed below and in `signoff/pending`. The partition's final
-layout is `doc/img/ptc_chan_final.png`, and `doc/reports/` holds excerpts of
-this build's reports: both sign-off runs, the worst paths, the project's
+Both levels are signed off. `make signoff` of the build `signoff-clean-2`,
+one invocation in a fresh clone at commit `5fbda69` with an empty build
+folder, rebuilt the partition and the top from synthesis to their final GDS
+in 4 hours 10 minutes and gave
+SIGNOFF PASS for `ptc_chan` (`chan-signoff-5`, 30 checks) and for `ptc_top`
+(`top-signoff-4`, 31 checks), and every project script passed (`make signoff: PASS`).
+`signoff run --release` passes at both levels (`release-chan-2`,
+`release-top-2`), and release 1.0 is `runs/release-1.0.rst`. The partition's
+clock-tree targets of 1.8 ns insertion and 0.25 ns skew are still missed
+in the build; they are listed below and in `signoff/pending`. The
+partition's final layout is `doc/img/ptc_chan_final.png`, the top's
+congestion map at placement `doc/img/ptc_top_congestion.png`, and
+`doc/reports/` holds excerpts of this build's reports: both sign-off runs,
+the 10 worst paths of each level in each mode and corner, the project's
 checks, the global routes' usage and flat timing.
 
 ## Targets and results
 
 All figures are on the RTL frozen at `dac4e43` and come from one build,
-`signoff-clean-1`: `make signoff` in an empty build folder, started at
-commit `1b3d349` and restarted at `98d25bc`, `bf37bd5` and `13e4669` as the
-flow changed. Each stage ran once, at the commit whose inputs it has, and a
-stage reran only when the content of its inputs changed. The partition's
-databases equal, byte for byte, those of the separate runs `chan-route-6`
-and `chan-route-7`. The run's sign-off runs are `chan-signoff-4` (`signoff
-run signoff/ptc_chan.toml -j 6`) and `top-signoff-3` (`signoff run
-signoff/ptc_top.toml -j 12`); `release-chan` and `release-top` are the same
+`signoff-clean-2`: one `make signoff` in a fresh clone at commit `5fbda69`
+with an empty build folder, not restarted. Later commits change only
+documents, the unit bench, the excerpt script and the trial tree stage
+under `flow/ptc_chan/trial/`, none of which `make signoff` reads. Both levels'
+final databases and the partition's views equal, byte for byte, those of
+the earlier build `signoff-clean-1` (`runs/signoff-clean-1.rst`), so the
+flow repeats exactly at its pinned thread counts. The run's sign-off runs are `chan-signoff-5` (`signoff
+run signoff/ptc_chan.toml -j 6`) and `top-signoff-4` (`signoff run
+signoff/ptc_top.toml -j 12`); `release-chan-2` and `release-top-2` are the same
 runs with `--release`. The project's own checks are the scripts and `make
 check-*` targets that `make signoff` runs on the same databases
-(`runs/signoff-clean-1.rst`). `runs/runs.csv` lists the flow runs and
+(`runs/signoff-clean-2.rst`). `runs/runs.csv` lists the flow runs and
 `runs/signoff.csv` holds the last recorded sign-off figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-4`, `top-signoff-3` (bench) |
-| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload` | `top-signoff-3` (bench) |
-| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `function_chan`, `function_top`; coverage passes in `chan-signoff-4`, `top-signoff-3` |
-| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-4`, `top-signoff-3` |
-| size | ceiling 1.5 x the planned cells | 39,951 logic cells a partition, 20,747 at the top, 180,551 in all | `chan-signoff-4`, `top-signoff-3` (size) |
-| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.186 ns, hold +0.016 ns; `ptc_top` setup +0.126 ns, hold +0.094 ns | `chan-signoff-4`, `top-signoff-3` |
-| flat timing | both levels' netlists and parasitics | pass at both corners in both modes: worst setup +0.040 ns (slow, across a partition edge), worst hold +0.016 ns (fast, inside a partition), +0.149 ns across a partition edge | `make flat-sta` in `signoff-clean-1` |
-| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow, tree cells halved | insertion 2.335 ns, skew 0.441 ns (missed); tree cells 42,958 against 89,082 um2 | `chan-signoff-4`, `runs/chan-route-7.rst` |
-| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | port skew 0.238 / 0.120 ns, clock slew 120.1 / 59.7 ps (partition / top) | `chan-signoff-4`, `top-signoff-3` |
+| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-5`, `top-signoff-4` (bench) |
+| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload` | `top-signoff-4` (bench) |
+| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `function_chan`, `function_top`; coverage passes in `chan-signoff-5`, `top-signoff-4` |
+| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-5`, `top-signoff-4` |
+| size | ceiling 1.5 x the planned cells | 39,951 logic cells a partition, 20,747 at the top, 180,551 in all | `chan-signoff-5`, `top-signoff-4` (size) |
+| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.186 ns, hold +0.016 ns; `ptc_top` setup +0.126 ns, hold +0.094 ns | `chan-signoff-5`, `top-signoff-4` |
+| flat timing | both levels' netlists and parasitics | pass at both corners in both modes: worst setup +0.040 ns (slow, across a partition edge), worst hold +0.016 ns (fast, inside a partition), +0.149 ns across a partition edge | `make flat-sta` in `signoff-clean-2` |
+| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow, tree cells halved | insertion 2.335 ns, skew 0.441 ns (missed); tree cells 42,958 against 89,082 um2 | `chan-signoff-5`, `runs/chan-route-7.rst` |
+| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | port skew 0.238 / 0.120 ns, clock slew 120.1 / 59.7 ps (partition / top) | `chan-signoff-5`, `top-signoff-4` |
 | top clock groups | group means within 0.15 ns at slow | 0.116 ns, `aclk` 4.209 ns to `u_chan1` 4.094 ns; the top's `clk` flops within 0.236 ns | `make check-top-physical` (clock tree) |
-| power at the workload | reported | `ptc_chan` 42.0 mW, of which the clock network 12.57 mW; `ptc_top` 206.8 mW with the four partitions at their own run's figure | `chan-signoff-4`, `top-signoff-3` |
-| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.443%, `ptc_top` 0.687% (1.03% on the earlier grid, `top20_check`); sums at 1.25 x 1.19% (VDD) and 1.36% (VSS) | `chan-signoff-4`, `top-signoff-3` |
+| power at the workload | reported | `ptc_chan` 42.0 mW, of which the clock network 12.57 mW; `ptc_top` 206.8 mW with the four partitions at their own run's figure | `chan-signoff-5`, `top-signoff-4` |
+| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.443%, `ptc_top` 0.687% (1.03% on the earlier grid, `top20_check`); sums at 1.25 x 1.19% (VDD) and 1.36% (VSS) | `chan-signoff-5`, `top-signoff-4` |
 | supply taps | current of each tap at the workload | 31.1 to 35.4 mA (VDD) and 16.5 to 49.8 mA (VSS) of 172.3 mA a rail, adding up to the rail current | `make check-top-physical` (taps) |
-| partition outline | die-area goal 1,943,000 um2 | 1,376.16 x 1,239.84 um, 1,706,218 um2 | `chan-signoff-4` (goals) |
-| top outline | die-area goal 8,324,000 um2, channels <= 20 um, 5:1 | 6,515.04 x 1,277.64 um, 8,323,876 um2, channels 19.68 um, aspect 5.10 | `top-signoff-3` (goals), `make check-top-physical` |
+| partition outline | die-area goal 1,943,000 um2 | 1,376.16 x 1,239.84 um, 1,706,218 um2 | `chan-signoff-5` (goals) |
+| top outline | die-area goal 8,324,000 um2, channels <= 20 um, 5:1 | 6,515.04 x 1,277.64 um, 8,323,876 um2, channels 19.68 um, aspect 5.10 | `top-signoff-4` (goals), `make check-top-physical` |
 | utilisation | 52% (partition), 54% (top) | 57.95% (partition) and 56.22% (top) by the locked definition: both denser than the target, each die within its goal | `make check-chan-physical`, `make check-top-physical` |
-| congestion | no overflow | 0 overflows at global route at both levels | `signoff-clean-1` |
-| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels with antenna data on all 274 partition pins; the kit's deck as shipped marks nothing on either final GDS (0 polygons; the top with the partitions merged in) | `chan-signoff-4`, `top-signoff-3`, `make check-*-antenna` |
-| DRC, LVS, density | clean | clean at both levels (drc with the density deck, lvs) | `chan-signoff-4`, `top-signoff-3` |
+| congestion | no overflow | 0 overflows at global route at both levels | `signoff-clean-2` |
+| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels with antenna data on all 274 partition pins; the kit's deck as shipped marks nothing on either final GDS (0 polygons; the top with the partitions merged in) | `chan-signoff-5`, `top-signoff-4`, `make check-*-antenna` |
+| DRC, LVS, density | clean | clean at both levels (drc with the density deck, lvs) | `chan-signoff-5`, `top-signoff-4` |
 | TM2.bR | 5 um between wide TopMetal2 lines | pass at both levels | `make check-*-tm2` |
 | four-state reset | no control output unknown after reset | `ptc_chan` 14 and `ptc_top` 31 control outputs known after reset | `make check-*-xprop` |
 | scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops; `ptc_top` 14 chains, 1,638 or 1,642 flops through the partitions and 100 on `aclk`; flush passes on both final netlists | `tests/scan/flush.sh` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (30 and 31 checks), and with `--release` | `chan-signoff-4`, `top-signoff-3`, `release-chan`, `release-top` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (30 and 31 checks), and with `--release` | `chan-signoff-5`, `top-signoff-4`, `release-chan-2`, `release-top-2` |
 
 ## Status
 
@@ -83,7 +88,7 @@ Closed:
   sign-off runs and in `function_chan` and `function_top`. The three
   surviving mutants can't be reached within the specification's limits
   (rows M1 to M3 of the review table).
-- The partition (`chan-route-7` in `signoff-clean-1`): a clock tree to a
+- The partition (`chan-route-7` in `signoff-clean-2`): a clock tree to a
   plan, a buffer at every input pin, three ECO rounds and a clock balance
   round that route only the nets they change, antenna data on all 274 pins
   of its abstract, SIGNOFF PASS with 30 checks, and every own check passing.
@@ -93,8 +98,11 @@ Closed:
   repair at global route and after routing, two ECO rounds that balance the
   clock groups and the gates' chains on the routed parasitics, SIGNOFF PASS
   with 31 checks.
-- `make signoff` from an empty build folder, with the partition's scripts
-  beside the top's flow and sign-off (`runs/signoff-clean-1.rst`).
+- `make signoff` in one invocation from an empty build folder, 4 hours 10 minutes,
+  with the partition's scripts beside the top's flow and sign-off
+  (`runs/signoff-clean-2.rst`).
+- Review row P9: the complex multiplier's unit bench changes the correction
+  at every offset around the FIR output (`make unit-test`).
 - `make handoff` on this build (each view read back with OpenSTA, OpenROAD and KLayout).
 - The project's own checks, each seen to fail on a bad input: four-state
   reset check (`tests/xprop/xprop_fail.sh`), TM2.bR
@@ -105,8 +113,9 @@ Closed:
   (`tests/flow/tap_currents_fail.sh`), utilisation, spare coverage, decap in
   gaps, floorplan widths and the clock trees (`tests/flow/checks_fail.sh`),
   the supply taps at the floorplan (`tests/flow/supply_taps_fail.sh`), scan
-  flush (`tests/scan/break_chain.sh`) and flat timing
-  (`tests/flow/flat_sta_fail.sh`).
+  flush (`tests/scan/break_chain.sh`), flat timing
+  (`tests/flow/flat_sta_fail.sh`) and the complex multiplier's unit bench
+  (`tests/unit/cmul_fail.sh`).
 
 Open, each with its reason:
 
@@ -117,8 +126,13 @@ Open, each with its reason:
   it against the gated branches, and the kit's only test-enable clock gate
   (`sg13g2_slgcp_1`) adds its own delay (`runs/chan-route-7.rst`). The
   tree's cell area and its clock power fell by 52% and 33%, and the
-  project's clock check passes against its 0.5 ns bound. Reaching the
-  targets would take a trunk of our own with taps kept for the gates.
+  project's clock check passes against its 0.5 ns bound. A tree built by
+  levels (`flow/ptc_chan/trial/`, `runs/chan-trunk-trial.rst`) met all
+  three targets at global route and, once routed and extracted, reads 1.321
+  to 1.636 ns of insertion and 0.315 ns of skew with 19,338 um2 of tree
+  cells, setup +0.210 ns and hold +0.044 ns. It is not in the build yet:
+  it needs the ECO rounds, the clock balance round, a rebalance without
+  one-load `sg13g2_buf_1` stages and a new `make signoff`.
 - The top's hold repair at global route keeps its extra uncertainty (0.20 ns
   at the partitions' and SRAMs' clock pins, 0.30 ns from `clk` to `aclk`),
   since the differences between the clock groups' estimates there are wrong
@@ -129,9 +143,6 @@ Open, each with its reason:
 - Size: 39,951 logic cells a partition and 20,747 at the top
   against the first estimates of 16,000 and 12,500; `LO_W` = 12 is the
   setting nearest 16,000 (`runs/chan-size.rst`).
-- `make signoff` was started again three times in the same build folder as
-  the flow changed (`runs/signoff-clean-1.rst`). No single uninterrupted
-  run from an empty folder at the final commit was made.
 
 ## Use
 
