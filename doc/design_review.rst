@@ -245,8 +245,8 @@ the same run on ``signoff/ptc_chan.toml``.
        project's clock check passes at 0.463 ns against its 0.5 ns bound
        after the clock balance round (0.554 ns before). A tree built by
        levels (``runs/chan-trunk-trial.rst``, not in the build) reads
-       1.321 to 1.636 ns and 0.315 ns of skew once routed, with 19,338 um2
-       of tree cells.
+       1.390 to 1.599 ns and 0.209 ns of skew once routed and balanced,
+       with 19,327 um2 of tree cells.
    * - F3
      - The top's tree was balanced on placement estimates that put ``clk``'s
        tree 0.6 ns longer than extraction did, so the partitions' registers

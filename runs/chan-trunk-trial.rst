@@ -267,3 +267,169 @@ What failed or was not checked
   baseline figures are those of ``chan-route-7`` (6 threads, after its ECO
   rounds and clock balance round).
 - The specification's clock-tree section still describes today's tree.
+
+Balance on the routed tree
+--------------------------
+
+Run ``chan-trunk-balance`` adds one round to the trial,
+``flow/ptc_chan/trial/5_6_trunk_balance.tcl``, on the detailed route's
+database and the SPEF that ``extracted_tree.tcl`` wrote from it (sign-off
+scaling). It changes buffer sizes only. Every cell that changed and every
+net on it is then handled as in the clock balance round: the resized cells
+and the round's hold buffers are legalised with everything else locked, the
+wires of their nets are taken out, and only those nets are routed again.
+Each OpenROAD session ran at 2 threads on CPUs 12 and 13.
+
+On the routed wires the spread came from two places.
+
+- The early end is one branch of 22 registers under ``clkbuf_level3_7``
+  (1.321 to 1.393 ns, mean 1.374 ns against 1.515 ns). The ``u_lo_sin``
+  SRAM clock pin sits on two more one-load stages (``clkbuf_level1_76``,
+  ``clkbuf_leaf_582``) and is earliest. ``clkbuf_level3_7`` is already an
+  ``sg13g2_buf_1``, so a smaller size can slow the branch only below it,
+  at ``clkbuf_level2_17``.
+- The late end is ``clknet_level4_2``. Two ``sg13g2_buf_4`` on that net
+  drive heavy loads and give the two latest level-3 outputs, 1.050 and
+  1.075 ns, against 0.80 to 1.01 ns for the other 22.
+  ``clkbuf_level3_19`` drives the ``u_stage2_gate`` gate, an
+  ``sg13g2_buf_16`` and two more buffers, and its branch reads 1.552 to
+  1.636 ns. ``clkbuf_level3_11`` feeds the lane
+  gates of ``g_coef[35]`` and ``g_coef[37]`` (1.591 to 1.628 ns).
+
+Routed parasitics stay on their nets when a cell changes size, so the round
+times each trial size with the tool itself rather than from the cell tables.
+At each step it tries every size of every tree buffer above the registers
+within 20 ps of either end, keeps the one change that narrows the spread
+most (a lower level wins a near tie), and stops at 0.20 ns or when no size
+gains 3 ps. Slew is held to 0.30 ns above the leaves and 0.20 ns at them,
+as in the tree stage. Four buffers changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - loads
+     - size
+     - registers below, slow (ns)
+   * - ``clkbuf_level2_17``
+     - 2
+     - ``buf_8`` to ``buf_2``
+     - 1.321 to 1.393, now 1.420 to 1.486
+   * - ``clkbuf_level2_45``
+     - 4
+     - ``buf_8`` to ``buf_2``
+     - 1.385 to 1.460, now 1.524 to 1.599
+   * - ``clkbuf_level3_19``
+     - 4
+     - ``buf_4`` to ``buf_8``
+     - 1.552 to 1.636, now 1.440 to 1.529
+   * - ``clkbuf_level3_11``
+     - 2
+     - ``buf_4`` to ``buf_8``
+     - 1.591 to 1.628, now 1.483 to 1.520
+
+The two upsized buffers must change together. Either one alone adds load to
+``clknet_level4_2`` and makes the other branch the late end (``buf_8`` at
+``clkbuf_level3_19`` alone moves the late end from 1.636 to 1.631 ns only).
+The prediction held after routing: 1.390 to 1.598 ns in the round, 1.390 to
+1.599 ns on the new extraction.
+
+.. code-block:: text
+
+   trunk balance: clkbuf_level2_17 sg13g2_buf_8 to sg13g2_buf_2 (level 2, 2 loads), predicted 1.385 to 1.636 ns, skew 0.251 ns
+   trunk balance: clkbuf_level2_45 sg13g2_buf_8 to sg13g2_buf_2 (level 2, 4 loads), predicted 1.390 to 1.636 ns, skew 0.246 ns
+   trunk balance: clkbuf_level3_19 sg13g2_buf_4 to sg13g2_buf_8 (level 3, 4 loads), predicted 1.390 to 1.631 ns, skew 0.241 ns
+   trunk balance: clkbuf_level3_11 sg13g2_buf_4 to sg13g2_buf_8 (level 3, 2 loads), predicted 1.390 to 1.598 ns, skew 0.209 ns
+   ECO: 1 instances added, 4 resized
+   ECO: 5 instances new, resized or moved; 9 nets to route, 0 of them had wires
+   ECO: 9 nets routed again, antenna violations after 0 rounds: 0
+   trunk balance routed in 1602 s
+   clock tree, slow corner, late: 4390 clock pins (flops and SRAMs), insertion 1.390 to 1.599 ns, mean 1.510 ns, skew 0.209 ns
+   clock tree, fast corner, early: 4390 clock pins (flops and SRAMs), insertion 0.498 to 0.622 ns, mean 0.573 ns, skew 0.124 ns
+
+The nine nets routed again are ``clknet_level4_2``, ``clknet_level3_19``,
+``clknet_level3_11``, ``clknet_level3_7``, ``clknet_level2_17``,
+``clknet_level3_17``, ``clknet_level2_45`` and the two nets of the one hold
+buffer. The router read 28 violations after its first pass over them, 1
+after the second and third, and none at the end (17 min). Setup repair found
+nothing to do. The log's "0 of them had wires" means that these nets had
+already lost their wires in the session before the round took them out. The
+cause was not traced, but the nets were routed and every signal net of the
+written database has its wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (routed, extracted, sign-off scaling)
+     - before (``chan-trunk-trial``, ``5_2_detail_route``)
+     - after (``chan-trunk-balance``, ``5_6_trunk_balance``)
+   * - insertion, slow (ns)
+     - 1.321 to 1.636, mean 1.515
+     - 1.390 to 1.599, mean 1.510
+   * - skew, slow (ns)
+     - 0.315
+     - 0.209
+   * - insertion, fast (ns)
+     - 0.492 to 0.637, mean 0.575
+     - 0.498 to 0.622, mean 0.573
+   * - skew, fast (ns)
+     - 0.145
+     - 0.124
+   * - setup WNS, slow (ns)
+     - +0.210
+     - +0.210
+   * - hold WNS, fast (ns)
+     - +0.044
+     - +0.038
+   * - nets routed again
+     - (whole design)
+     - 9
+   * - routing violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - tree cell area (um2)
+     - 19,337.9
+     - 19,327.0
+   * - clock pin slew, typical (largest)
+     - 0.104 ns, none over 150 ps
+     - 0.104 ns, none over 150 ps
+
+The project's clock check passes at both corners in both modes on the new
+parasitics, run with the specification's bound of 0.25 ns in place of the
+check's usual 0.5 ns. The largest slew on the tree is still 0.264 ns at
+``clkbuf_level1_12/A`` (slow).
+
+.. code-block:: text
+
+   clock clk: 4390 clock pins, insertion 1.390 to 1.599 ns, mean 1.510 ns, skew 0.209 ns (at most 0.250 ns)
+   PASS clock_tree
+   5_6_trunk_balance, extracted, functional mode:
+   worst slack max 0.210
+   worst slack min 0.038
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``clkbuf_level2_45`` overshoots. It was chosen to lift one flop
+  (``u_mixer/g_tone[1].low_q[5]``, 1.385 ns) by 5 ps, since the next
+  earliest register was already at 1.390 ns, and it moved all 54 of its
+  registers by about 0.135 ns. They now set the late end (1.599 ns,
+  ``clkbuf_leaf_750``). A ``buf_4`` there gives the same spread (that flop
+  at 1.464 ns) and lost only on the order of the trial, since the first of
+  two equal sizes wins. Making the smaller change win a tie should leave
+  more than the present 0.041 ns of margin, but that was not run. Note
+  that the two one-load stages above that flop make it earlier, not later,
+  when they are made smaller (1.352 to 1.364 ns): a smaller cell loads its
+  driver less, and its own delay into one flop hardly changes.
+- No unit was moved to another net. Resizing reached the target, so that
+  step was not written.
+- Hold fell from +0.044 to +0.038 ns at ``u_mixer/sample[12]`` (D), which
+  the round's hold repair had brought to +0.054 ns on the old wires. The
+  round's repairs are setup and hold only; the clock balance round's design
+  repair, its scan-out gating and its leaf buffers for gates were left out,
+  and the slew and fanout violators listed above on non-clock nets are
+  unchanged.
+- The round reads the SPEF of ``5_2_detail_route`` and does not check that
+  it is newer than the database.
+- Shift-mode setup and hold, ``make signoff``, the KLayout rule decks and
+  LVS were not run on the new database.

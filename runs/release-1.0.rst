@@ -193,5 +193,5 @@ Open at release
   the slow corner are missed (insertion 2.335 ns and skew 0.441 ns at
   sign-off, ``runs/chan-route-7.rst``). Sign-off's clock checks pass, and
   so does the project's clock check against its 0.5 ns bound. A tree built
-  by levels reads 1.636 ns and 0.315 ns once routed
-  (``runs/chan-trunk-trial.rst``) and is not in this release.
+  by levels reads 1.390 to 1.599 ns and 0.209 ns once routed and
+  balanced (``runs/chan-trunk-trial.rst``) and is not in this release.

@@ -1,0 +1,82 @@
+source flow/common/stage.tcl
+source flow/common/eco.tcl
+source flow/ptc_chan/route_common.tcl
+source flow/ptc_chan/trial/clock_trunk.tcl
+source flow/ptc_chan/trial/trunk_balance.tcl
+set out $::env(CHAN_ROUTE_BUILD)
+set stage 5_6_trunk_balance
+set ::clock_tree_built 1
+load_corners $out/5_2_detail_route.odb flow/ptc_chan/func.sdc
+set_layers
+set reports $out/reports
+file mkdir $reports
+set start [clock seconds]
+
+# ROUTED PARASITICS
+# The SPEF written by extracted_tree.tcl from this database, with sign-off's
+# scaling. Extraction in this session would drop the router's patches, and
+# the router then stops on the changed wires (DRT-1010).
+foreach corner {slow fast} { read_spef -corner $corner $out/5_2_extracted_$corner.spef }
+report_tree
+report_tree_groups
+report_slack "routed, before the trunk balance"
+free_test_controls
+report_worst_slack -min -digits 3
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# TREE SIZES
+# Goal 0.20 ns, to leave 0.05 ns for the moved cells and rerouted nets. The
+# sizes are chosen before the incremental global route starts, then taken
+# back and applied again after it, so that none of the trial sizes marks a
+# net for routing.
+set snapshot [eco_snapshot]
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized [trunk_route_balance $sizes [lrange $sizes 0 end-1] 0.20 0.02 1.8 0.30 0.20 12]
+if {[info exists ::env(TRUNK_BALANCE_PREDICT)]} { exit }
+set block [ord::get_db_block]
+dict for {name master} $resized {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster [lindex [dict get [lindex $snapshot 0] $name] 0]]
+}
+remove_fillers
+global_route -start_incremental
+dict for {name master} $resized { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
+report_tree
+report_tree_groups
+
+# REPAIRS
+# As in the clock balance round: setup without new buffers, then hold. A
+# resized buffer moves every register below it, so hold is repaired again.
+if {[catch {repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffering -skip_buffer_removal} message]} {
+  puts "ECO: setup repair stopped: $message"
+}
+free_test_controls
+if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.1} message]} {
+  puts "ECO: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+eco_legalise $snapshot
+eco_summary $snapshot
+if {[check_input_pins] > 0} { error "an input pin's first cell is not its buffer" }
+
+# ROUTE THE CHANGED NETS
+set rerouted [eco_stale_wires $snapshot]
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+filler_placement $::gap_cells
+global_connect
+if {$rerouted > 0} { detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 }
+set round 0
+while {[check_antennas -report_file $reports/${stage}_antennas_$round.rpt] > 0 && $round < 3} {
+  incr round
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement $::gap_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/${stage}_drc_antenna_$round.rpt -verbose 1
+}
+set violations [check_antennas -report_file $reports/${stage}_antennas.rpt]
+puts "ECO: $rerouted nets routed again, antenna violations after $round rounds: $violations"
+if {$violations > 0} { error "$violations antenna violations left after the trunk balance" }
+puts "trunk balance routed in [expr {[clock seconds] - $start}] s"
+write_stage $out/$stage.odb

@@ -127,12 +127,13 @@ Open, each with its reason:
   (`sg13g2_slgcp_1`) adds its own delay (`runs/chan-route-7.rst`). The
   tree's cell area and its clock power fell by 52% and 33%, and the
   project's clock check passes against its 0.5 ns bound. A tree built by
-  levels (`flow/ptc_chan/trial/`, `runs/chan-trunk-trial.rst`) met all
-  three targets at global route and, once routed and extracted, reads 1.321
-  to 1.636 ns of insertion and 0.315 ns of skew with 19,338 um2 of tree
-  cells, setup +0.210 ns and hold +0.044 ns. It is not in the build yet:
-  it needs the ECO rounds, the clock balance round, a rebalance without
-  one-load `sg13g2_buf_1` stages and a new `make signoff`.
+  levels (`flow/ptc_chan/trial/`, `runs/chan-trunk-trial.rst`) meets all
+  three targets on its routed, extracted database after a round that
+  resizes four tree buffers: insertion 1.390 to 1.599 ns, skew 0.209 ns,
+  19,327 um2 of tree cells, setup +0.210 ns and hold +0.038 ns at the
+  flow's scaling. It is not in the build yet: it needs the ECO rounds'
+  design repair, a sign-off run at the partition, the top rebuilt on the
+  partition's new views and a new `make signoff` (about 4.5 hours).
 - The top's hold repair at global route keeps its extra uncertainty (0.20 ns
   at the partitions' and SRAMs' clock pins, 0.30 ns from `clk` to `aclk`),
   since the differences between the clock groups' estimates there are wrong
