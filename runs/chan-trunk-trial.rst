@@ -433,3 +433,33 @@ What failed or was not checked
   it is newer than the database.
 - Shift-mode setup and hold, ``make signoff``, the KLayout rule decks and
   LVS were not run on the new database.
+
+The build's ECO round on the balanced tree
+------------------------------------------
+
+Run ``chan-trunk-eco`` is the build's own first ECO round
+(``flow/ptc_chan/5_3_eco.tcl``, unchanged) with ``ECO_IN`` set to
+``5_6_trunk_balance`` and ``ECO_OUT`` to ``5_7_trunk_eco``, in the trial's
+build folder at 8 threads on CPUs 4 to 11. As expected for this tree, the
+round found no clock gate that drives flops and no tree net over 8 loads.
+It gated the 12 scan outputs, repaired one slew and one fanout violation
+(one cell resized, two buffers), repaired the six hold endpoints under
+0.05 ns, and routed 44 nets again with no violation left and no antenna
+violation after one round (925 s).
+
+.. code-block:: text
+
+   ECO: 12 scan_out ports gated by scan_en
+   ECO: 0 clock gates given a leaf buffer, 0 buffers added to split tree nets over 8 loads
+   ECO: 20 instances added, 1 resized
+   ECO: 44 nets routed again, antenna violations after 1 rounds: 0
+   clock tree, slow corner, late: 4390 clock pins (flops and SRAMs), insertion 1.390 to 1.599 ns, mean 1.510 ns, skew 0.209 ns
+   clock tree, fast corner, early: 4390 clock pins (flops and SRAMs), insertion 0.498 to 0.622 ns, mean 0.573 ns, skew 0.124 ns
+   after the ECO, functional mode:
+   worst slack max 0.210
+   worst slack min 0.051
+
+On the round's own extraction (sign-off scaling) setup stays at +0.210 ns,
+hold rises to +0.051 ns and the tree is unchanged. The second and third ECO
+rounds, a sign-off run and the top on the partition's new views were not
+run.

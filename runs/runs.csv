@@ -49,3 +49,4 @@ chan-trunk-trial,ptc_chan,dac4e43,5_2_detail_route (3 threads; flow/ptc_chan/tri
 signoff-clean-2,ptc_chan,dac4e43,final (one make signoff from an empty build folder at 5fbda69; chan-signoff-5),+0.186 (sign-off),0.000,+0.016,0,0 (drc),764681 (cell area),databases equal signoff-clean-1's byte for byte; SIGNOFF PASS 30 checks; release-chan-2 passes
 signoff-clean-2,ptc_top,dac4e43,final (one make signoff from an empty build folder at 5fbda69; top-signoff-4),+0.126 (sign-off),0.000,+0.094,0,0 (drc),543797 (cell area),databases equal signoff-clean-1's byte for byte; SIGNOFF PASS 31 checks; make signoff: PASS in one invocation
 chan-trunk-balance,ptc_chan,dac4e43,5_6_trunk_balance (2 threads; on chan-trunk-trial's routed database),+0.210 (flow extraction; sign-off scaling),,+0.038,0,0,,four tree buffers resized; clock insertion 1.390 to 1.599 ns and skew 0.209 ns at slow; 9 nets routed again; not in the build
+chan-trunk-eco,ptc_chan,dac4e43,5_7_trunk_eco (8 threads; the build's first ECO round on chan-trunk-balance),+0.210 (flow extraction; sign-off scaling),0.000,+0.051,0,0 (antenna 0 after one round),,12 scan outputs gated; 1 slew and 1 fanout violation repaired; 44 nets routed again; clock skew 0.209 ns at slow unchanged; not in the build

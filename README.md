@@ -130,10 +130,11 @@ Open, each with its reason:
   levels (`flow/ptc_chan/trial/`, `runs/chan-trunk-trial.rst`) meets all
   three targets on its routed, extracted database after a round that
   resizes four tree buffers: insertion 1.390 to 1.599 ns, skew 0.209 ns,
-  19,327 um2 of tree cells, setup +0.210 ns and hold +0.038 ns at the
-  flow's scaling. It is not in the build yet: it needs the ECO rounds'
-  design repair, a sign-off run at the partition, the top rebuilt on the
-  partition's new views and a new `make signoff` (about 4.5 hours).
+  19,327 um2 of tree cells, and after the build's first ECO round on it
+  setup +0.210 ns and hold +0.051 ns at the flow's scaling. It is not in
+  the build yet: it needs the remaining ECO rounds, a sign-off run at the
+  partition, the top rebuilt on the partition's new views and a new `make
+  signoff` (about 4.5 hours).
 - The top's hold repair at global route keeps its extra uncertainty (0.20 ns
   at the partitions' and SRAMs' clock pins, 0.30 ns from `clk` to `aclk`),
   since the differences between the clock groups' estimates there are wrong
