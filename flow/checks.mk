@@ -22,9 +22,13 @@ TOP_CHECK_PARASITICS ?=
 TOP_CHECK_CHAN_LEF ?= build/ptc_chan/views/ptc_chan.lef
 
 # LIMITS
-# No skew target is stated. The default is the 500 ps that signoff allows
-# between a port register's clock arrival and the mean in a design with SRAMs.
-CHAN_SKEW_LIMIT_NS ?= 0.5
+# The partition's tree has the specification's targets: skew at most 0.25 ns
+# at either corner and the latest register at most 1.8 ns at the slow corner.
+# The top states no skew target; its default is the 500 ps that signoff
+# allows between a port register's clock arrival and the mean in a design
+# with SRAMs.
+CHAN_SKEW_LIMIT_NS ?= 0.25
+CHAN_INSERTION_LIMIT_NS ?= 1.8
 TOP_SKEW_LIMIT_NS ?= 0.5
 TOP_BALANCE_LIMIT_NS ?= 0.15
 
@@ -68,7 +72,8 @@ endef
 
 .PHONY: check-chan-physical check-top-physical check-top-layout
 check-chan-physical:
-	$(call physical_checks,ptc_chan,CHECK_DB=$(CHAN_CHECK_DB) SKEW_LIMIT_NS=$(CHAN_SKEW_LIMIT_NS),$(CHAN_CHECK_CORNER_SPEF))
+	$(call physical_checks,ptc_chan,CHECK_DB=$(CHAN_CHECK_DB) SKEW_LIMIT_NS=$(CHAN_SKEW_LIMIT_NS) \
+	  SLOW_INSERTION_LIMIT_NS=$(CHAN_INSERTION_LIMIT_NS),$(CHAN_CHECK_CORNER_SPEF))
 
 # At the top the supply taps' currents come last, after every other check.
 check-top-physical:

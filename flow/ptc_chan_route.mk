@@ -3,7 +3,7 @@
 
 CHAN_ROUTE_BUILD ?= build/ptc_chan_route
 CHAN_ROUTE_CPUS ?= 2-7
-CHAN_ROUTE_COMMON = flow/common/stage.tcl $(CHAN_FLOW)/route_common.tcl $(CHAN_FLOW)/func.sdc
+CHAN_ROUTE_COMMON = flow/common/stage.tcl $(CHAN_FLOW)/route_common.tcl $(CHAN_FLOW)/clock_trunk.tcl $(CHAN_FLOW)/func.sdc
 CHAN_ROUTE_OPENROAD = CHAN_BUILD=$(CHAN_BUILD) CHAN_ROUTE_BUILD=$(CHAN_ROUTE_BUILD) CHAN_THREADS=$(CHAN_THREADS) \
   taskset -c $(CHAN_ROUTE_CPUS) openroad -no_init -threads $(CHAN_THREADS)
 
@@ -45,10 +45,11 @@ $(eval $(call chan_eco_round,5_3_eco,5_4_eco))
 $(eval $(call chan_eco_round,5_4_eco,5_5_eco))
 
 # CLOCK BALANCE
-# Clock tree pins move to other tree nets on the parasitics of a tree whose
-# every net is routed, then the round's repairs follow.
+# The tree's buffers change size on the parasitics of a tree whose every net
+# is routed, then the round's repairs follow and only the changed nets are
+# routed again.
 $(CHAN_ROUTE_BUILD)/stamps/5_6_clock_balance.sha: $(CHAN_ROUTE_BUILD)/5_5_eco.odb $(CHAN_FLOW)/5_6_clock_balance.tcl \
-    $(CHAN_FLOW)/clock_balance.tcl $(CHAN_ROUTE_COMMON) flow/common/eco.tcl chan-force
+    $(CHAN_FLOW)/trunk_balance.tcl $(CHAN_ROUTE_COMMON) flow/common/eco.tcl chan-force
 	$(chan_stamp)
 $(CHAN_ROUTE_BUILD)/5_6_clock_balance.odb: $(CHAN_ROUTE_BUILD)/stamps/5_6_clock_balance.sha
 	mkdir -p $(CHAN_ROUTE_BUILD)/logs

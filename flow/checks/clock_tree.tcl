@@ -10,6 +10,8 @@ set mode [expr {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne "" ? $:
 if {$mode ni {func shift}} { abort "CHECK_MODE is '$mode', not func or shift" }
 if {![info exists ::env(SKEW_LIMIT_NS)]} { abort "no skew limit (SKEW_LIMIT_NS)" }
 set skew_limit [env_number SKEW_LIMIT_NS 0]
+# At the slow corner the latest clock pin may also be bounded (0: no bound).
+set insertion_limit [expr {$corner eq "slow" ? [env_number SLOW_INSERTION_LIMIT_NS 0] : 0}]
 set balance_limit [env_number BALANCE_LIMIT_NS 0.15]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -201,6 +203,12 @@ foreach clock [lsort [array names latency]] {
   puts [format "clock %s: %d clock pins, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns (at most %.3f ns)" \
     $clock [llength $values] [lindex $values 0] [lindex $values end] [mean $values] $skew $skew_limit]
   if {$skew > $skew_limit} { fail [format "clock %s skew %.3f ns over %.3f ns at the %s corner" $clock $skew $skew_limit $corner] }
+  if {$insertion_limit > 0} {
+    puts [format "clock %s: latest clock pin %.3f ns (at most %.3f ns at the slow corner)" $clock [lindex $values end] $insertion_limit]
+    if {[lindex $values end] > $insertion_limit} {
+      fail [format "clock %s insertion %.3f ns over %.3f ns at the slow corner" $clock [lindex $values end] $insertion_limit]
+    }
+  }
 }
 puts "spare flops left out $spare_pins"
 puts "unclocked clock pins [llength $unclocked]"

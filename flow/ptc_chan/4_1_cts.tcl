@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/ptc_chan/route_common.tcl
+source flow/ptc_chan/clock_trunk.tcl
 set out $::env(CHAN_ROUTE_BUILD)
 load_corners $::env(CHAN_BUILD)/3_3_detail_place.odb flow/ptc_chan/func.sdc
 set_layers
@@ -8,138 +9,106 @@ set start [clock seconds]
 buffer_scan_outputs
 buffer_input_pins
 
-# CLOCK GATES AT THEIR SINKS
-# Each gate goes to the centroid of the flops it drives, so that a gate with
-# eight flops or fewer can drive them itself, with no tree behind it.
+# CLOCK SINKS
+# Every load of the pin buffer's net: registers, the SRAM clock pins and the
+# clock gates.
+set root_net [[[$block findInst pin_buffer_clk] findITerm X] getNet]
 set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
+set ungated {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} continue
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend ungated $iterm
+  }
 }
-set direct_nets {}
+set ::trunk_keepouts [trunk_keepouts]
+array set ::trunk_count {}
+
+# LEVELS
+# Level 0 drives the registers. The cells named here are first sizes only,
+# which the sizing below replaces. A group's box (width plus height, um) is
+# bounded on the three lowest levels, so isolated flops get leaves of their
+# own.
+set level_masters {0 sg13g2_buf_4 1 sg13g2_buf_8 2 sg13g2_buf_8}
+proc level_master {level} {
+  return [expr {[dict exists $::level_masters $level] ? [dict get $::level_masters $level] : "sg13g2_buf_16"}]
+}
+set level_spans {0 200 1 400 2 700}
+proc level_span {level} {
+  return [expr {[dict exists $::level_spans $level] ? [dict get $::level_spans $level] : 1e6}]
+}
+
+# GATED BRANCHES
+# Below each gate, levels of buffers down to leaves of at most 8 flops. The
+# gate sits beside the top buffer of its branch and drives it alone, since
+# sg13g2_slgcp_1 on eight flops gives them 0.35 ns of slew at the typical
+# corner. Its clock pin then waits for the level above the gate. A branch
+# whose flops spread over more than 900 um (the FIR's stage gates) gets one
+# more level and hangs one level higher, since its long nets otherwise make
+# its flops the latest of the tree.
+set pending {}
+set wide_branch 900
 foreach gate $gates {
-  set net [[$gate findITerm GCLK] getNet]
-  set sum_x 0
-  set sum_y 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $gate} continue
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
+  set gclk [[$gate findITerm GCLK] getNet]
+  set flops {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend flops $iterm }
   }
-  if {$sinks == 0} continue
-  $gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-  if {$sinks <= 8} { lappend direct_nets [get_full_name [get_nets -of_objects [get_pins [$gate getName]/GCLK]]] }
+  set items [trunk_items $flops]
+  set depth 1
+  for {set count [llength $items]} {$count > 8} {set count [expr {($count + 7) / 8}]} { incr depth }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$depth > 1 && $span > $wide_branch} { incr depth }
+  for {set level 0} {$level < $depth} {incr level} {
+    set cap [expr {8 ** ($depth - 1 - $level)}]
+    set items [trunk_level $items $level [level_master $level] [level_span $level] $cap]
+  }
+  lassign [lindex $items 0] driver x y
+  $driver connect $gclk
+  lassign [trunk_clear $x $y] x y
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  dict lappend pending [expr {$level + 1}] [lindex [trunk_items [list [$gate findITerm CLK]]] 0]
+}
+dict for {level items} $pending { puts "clock gates joining level $level: [llength $items]" }
+
+# UNGATED TREE
+# Registers and SRAM clock pins form the leaves; each level takes in the
+# gates that wait for it. The last buffer is the root of the tree. Near the
+# top the loads go to at most four groups, less the gates waiting for the
+# level above, so that the root drives a few nets of similar length.
+set items [trunk_items $ungated]
+set level 0
+while 1 {
+  if {[dict exists $pending $level]} {
+    set items [concat $items [dict get $pending $level]]
+    dict unset pending $level
+  }
+  set cap [llength $items]
+  if {[dict size $pending] == 0 && [llength $items] == 1} break
+  set waiting [expr {[dict exists $pending [expr {$level + 1}]] ? [llength [dict get $pending [expr {$level + 1}]]] : 0}]
+  if {[dict size $pending] == ($waiting > 0)} {
+    set room [expr {8 - $waiting}]
+    if {[llength $items] <= 8 && $waiting == 0} {
+      set cap 1
+    } elseif {[llength $items] <= 8 * min($room, 4)} {
+      set cap [expr {min($room, 4)}]
+    }
+  }
+  set items [trunk_level $items $level [level_master $level] [level_span $level] $cap]
+  incr level
+}
+[lindex $items 0 0] connect $root_net
+puts "clock tree: $level levels below the root buffer"
+foreach level [lsort -integer [array names ::trunk_count]] {
+  puts "clock tree level $level: $::trunk_count($level) [level_master $level]"
 }
 detailed_placement
-puts "clock gates: [llength $gates], [llength $direct_nets] of them drive their flops directly"
-
-# SRAM CLOCK PINS
-# Off the clock net during the build, so that the tree builder puts the SRAMs
-# on no macro tree of their own; they join a leaf of the register tree after it.
-set sram_clocks {}
-foreach inst [sram_insts] {
-  set iterm [$inst findITerm A_CLK]
-  lappend sram_clocks $iterm [$iterm getNet]
-  $iterm disconnect
-}
-
-# TREE
-# The cells' fanout limit of 8 holds on the tree too: leaf clusters of 8 at
-# most, and buffers along the root every 100 um. The tool sizes the clusters'
-# diameter: a fixed 60 um gave CTS-0205. It balances the latency behind the
-# clock gates by default (CTS-0033); -balance_levels is obsolete (CTS-0132).
-# Root sg13g2_buf_16, inner levels sg13g2_buf_8, leaf clusters on
-# sg13g2_buf_4; the stock choice of sg13g2_buf_16 everywhere cost 79,000 um2.
-set_cts_config -skip_nets $direct_nets
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
-  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none
-
-# The driving buffer of a net, followed up through buffers to the clock port
-# or to the first cell that is not a buffer.
-proc tree_root {net} {
-  while 1 {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set master [[$driver getInst] getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} { return [[$driver getInst] getName] }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-# Each SRAM clock pin joins the nearest leaf net of the same root that has
-# fewer than 8 loads.
-foreach {iterm net} $sram_clocks {
-  set root [tree_root $net]
-  lassign [$iterm getAvgXY] - px py
-  set best ""
-  set best_distance 1e12
-  foreach leaf [$block getNets] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_leaf* [[$driver getInst] getName]]} continue
-    if {[llength [$leaf getITerms]] - 1 >= 8} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-    if {$distance < $best_distance && [tree_root $leaf] eq $root} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "no leaf of $root with room for [[$iterm getInst] getName]" }
-  $iterm connect $best
-  puts [format "%s/A_CLK on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
-}
-
-# GATE TAPS
-# The builder balances a gate's clock pin with the flops, so the flops behind
-# it come one gate delay late. Each gate moves up its own branch to the tree
-# net whose arrival, plus that delay, comes nearest the flops' mean, 0.1 ns
-# early; three passes, since each move loads the net it joins.
-set ::clock_tree_built 1
-read_sdc flow/ptc_chan/func.sdc
-estimate_parasitics -placement
-set target [expr {[flop_clock_mean] - 0.1}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set moved 0
-  foreach gate $gates {
-    set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-    if {[llength $sinks] == 0} continue
-    set clock_pin [$gate findITerm CLK]
-    set sum 0.0
-    foreach iterm $sinks { set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}] }
-    set gate_arrival [get_property [sta_pin $clock_pin] arrival_max_rise]
-    set wanted [expr {$gate_arrival - ($sum / [llength $sinks] - $target)}]
-    set net [$clock_pin getNet]
-    set best $net
-    set best_error [expr {abs($gate_arrival - $wanted)}]
-    while 1 {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} break
-      set net [[[$driver getInst] findITerm A] getNet]
-      set upper [$net getFirstOutput]
-      if {$upper eq "NULL"} break
-      set error [expr {abs([get_property [sta_pin $upper] arrival_max_rise] + 0.03 - $wanted)}]
-      if {$error < $best_error - 0.02 && [llength [$net getITerms]] - 1 < 8} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best ne [$clock_pin getNet]} {
-      $clock_pin disconnect
-      $clock_pin connect $best
-      incr moved
-    }
-  }
-  estimate_parasitics -placement
-  puts [format "gate taps, pass %d: %d gates moved up, flop mean %.3f ns" $pass $moved [flop_clock_mean]]
-}
-detailed_placement
-puts "clock tree built in [expr {[clock seconds] - $start}] s"
-report_tree_cells
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the tree's mean arrival.
@@ -147,6 +116,50 @@ set ::clock_tree_built 1
 read_sdc flow/ptc_chan/func.sdc
 estimate_parasitics -placement
 report_tree
+report_tree_groups
+
+# SIZES
+# Each buffer is sized for 0.20 ns into its wire and pins at the slow corner.
+set cell_tables [trunk_read_tables $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  {sg13g2_buf_1 A X sg13g2_buf_2 A X sg13g2_buf_4 A X sg13g2_buf_8 A X sg13g2_buf_16 A X sg13g2_slgcp_1 CLK GCLK}]
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+trunk_size $cell_tables $sizes 0.20 0.15 0.35 0.20
+detailed_placement
+estimate_parasitics -placement
+report_tree
+
+# BALANCE ON A TRIAL GLOBAL ROUTE
+# Routed, the tree's upper nets run on Metal4 and Metal5, with about a third
+# of the resistance that the placement estimate gives every clock wire, so
+# the balance works on the parasitics of a global route of the placed design.
+# That route is only for the estimate; the global route stage makes its own.
+set_route_adjustments
+global_route
+estimate_parasitics -global_routing
+report_tree
+trunk_join 0.1 300
+global_route
+estimate_parasitics -global_routing
+
+# Three passes, since a resized buffer loads its parent.
+set leaf_sizes [lrange $sizes 0 end-1]
+foreach pass {1 2 3} {
+  trunk_balance $cell_tables $sizes $leaf_sizes 0.15 0.4 0.30 0.20 {estimate_parasitics -global_routing}
+  report_tree
+}
+
+# Leaves once more on the last route.
+trunk_lift 0.08
+global_route
+estimate_parasitics -global_routing
+trunk_balance $cell_tables $sizes $leaf_sizes 0.15 0.4 0.30 0.20 {estimate_parasitics -global_routing} 0
+report_tree
+report_tree_groups
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree built in [expr {[clock seconds] - $start}] s"
+report_tree_cells
+report_tree_groups
 report_slack "after the tree, before repair"
 
 # TIMING REPAIR
@@ -165,6 +178,7 @@ puts "clock tree and repair in [expr {[clock seconds] - $start}] s"
 # FIGURES
 estimate_parasitics -placement
 report_tree
+report_tree_groups
 report_slack "after repair, functional mode"
 free_test_controls
 report_worst_slack -min -digits 3

@@ -1,21 +1,23 @@
 source flow/common/stage.tcl
 source flow/common/eco.tcl
 source flow/ptc_chan/route_common.tcl
-source flow/ptc_chan/clock_balance.tcl
+source flow/ptc_chan/clock_trunk.tcl
+source flow/ptc_chan/trunk_balance.tcl
 set out $::env(CHAN_ROUTE_BUILD)
 set eco_in 5_5_eco
 set eco_out 5_6_clock_balance
 set ::clock_tree_built 1
 load_corners $out/$eco_in.odb flow/ptc_chan/func.sdc
 set_layers
-set block [ord::get_db_block]
 set reports $out/reports
+file mkdir $reports
 set start [clock seconds]
 
 # PARASITICS AT EACH CORNER
 # As in the ECO rounds: extracted in a session of its own (ECO_PARASITICS=1),
-# since extraction drops the router's patches, and scaled as sign-off scales
-# them, afresh for each corner.
+# since extraction drops the router's patches and the router then stops on
+# the changed wires (DRT-1010), and scaled as sign-off scales them, afresh
+# for each corner.
 proc write_corner_parasitics {tag} {
   set_kit_via_resistance
   define_process_corner -ext_model_index 0 X
@@ -34,26 +36,37 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 }
 read_corner_parasitics before
 report_tree
+report_tree_groups
 report_slack "routed, before the clock balance"
 free_test_controls
 report_worst_slack -min -digits 3
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# CHANGES
-# The balance needs every tree net routed and extracted, so it follows the
-# rounds that add leaf buffers. The repairs of an ECO round then follow it,
-# hold above all: the moved gates bring some flops 0.1 ns earlier.
+# TREE SIZES
+# The tree's buffers change size only. Goal 0.20 ns of skew, which leaves
+# 0.05 ns for the moved cells and rerouted nets. The sizes are chosen before
+# the incremental global route starts, then taken back and applied again
+# after it, so that none of the trial sizes marks a net for routing.
 set snapshot [eco_snapshot]
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized [trunk_route_balance $sizes [lrange $sizes 0 end-1] 0.20 0.02 1.8 0.30 0.20 12]
+set block [ord::get_db_block]
+dict for {name master} $resized {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster [lindex [dict get [lindex $snapshot 0] $name] 0]]
+}
 remove_fillers
 global_route -start_incremental
-eco_gate_scan_outputs
-eco_repair_clock_tree
-eco_balance_clock_tree [flop_clock_mean] 120 80 0.30
-repair_design -slew_margin 10 -cap_margin 10
+dict for {name master} $resized { [$block findInst $name] swapMaster [[ord::get_db] findMaster $master] }
+report_tree
+report_tree_groups
+
+# REPAIRS
+# As in an ECO round: setup without new buffers, then hold. A resized buffer
+# moves every register below it, so hold is repaired again.
 if {[catch {repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffering -skip_buffer_removal} message]} {
   puts "ECO: setup repair stopped: $message"
 }
-eco_buffer_weak_drivers slow 50
 free_test_controls
 if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.1} message]} {
   puts "ECO: hold repair stopped: $message"
@@ -89,9 +102,12 @@ write_stage $out/$eco_out.odb
 write_corner_parasitics after
 read_corner_parasitics after
 report_tree
+report_tree_groups
+report_tree_cells
 report_slack "after the clock balance, functional mode"
 free_test_controls
 report_worst_slack -min -digits 3
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 10 -format end > $reports/${eco_out}_setup_after.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $reports/${eco_out}_hold_after.rpt

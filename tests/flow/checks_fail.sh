@@ -13,7 +13,7 @@ cpus=${CHECKS_CPUS:-0-1}
 for input in "$chan_routed" "$chan_spef" "$chan_placed" "$top_placed" "$chan_lef"; do
   test -f "$input" || { echo "checks_fail: no $input"; exit 1; }
 done
-unset CHECK_DB CHECK_SPEF CHECK_PARASITICS CHECK_CORNER CHECK_MODE CHECK_SDC CHECK_LIMITS SKEW_LIMIT_NS BALANCE_LIMIT_NS ASPECT_TOL CHAN_LEF
+unset CHECK_DB CHECK_SPEF CHECK_PARASITICS CHECK_CORNER CHECK_MODE CHECK_SDC CHECK_LIMITS SKEW_LIMIT_NS SLOW_INSERTION_LIMIT_NS BALANCE_LIMIT_NS ASPECT_TOL CHAN_LEF
 work=build/checks/fail
 rm -rf "$work"
 mkdir -p "$work"
@@ -225,8 +225,10 @@ write_db $::env(BAD_DB)
 TCL
 expect pass clock_tree clock_good "" \
   CHECK_DB=$chan_routed CHECK_SPEF=$chan_spef CHECK_CORNER=slow SKEW_LIMIT_NS=0.6
-expect fail clock_tree clock_limit_low "skew .* over 0.400 ns" \
-  CHECK_DB=$chan_routed CHECK_SPEF=$chan_spef CHECK_CORNER=slow SKEW_LIMIT_NS=0.4
+expect fail clock_tree clock_limit_low "skew .* over 0.100 ns" \
+  CHECK_DB=$chan_routed CHECK_SPEF=$chan_spef CHECK_CORNER=slow SKEW_LIMIT_NS=0.1
+expect fail clock_tree clock_insertion_low "insertion .* over 1.000 ns at the slow corner" \
+  CHECK_DB=$chan_routed CHECK_SPEF=$chan_spef CHECK_CORNER=slow SKEW_LIMIT_NS=0.6 SLOW_INSERTION_LIMIT_NS=1.0
 expect fail clock_tree clock_pin_open "clock pins without a clock: 1" \
   CHECK_DB=$work/clock_pin_open.odb CHECK_SPEF=$chan_spef CHECK_CORNER=slow SKEW_LIMIT_NS=0.6
 expect fail clock_tree clock_no_parasitics "no parasitics" \

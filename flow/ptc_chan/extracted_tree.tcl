@@ -1,6 +1,6 @@
 source flow/common/stage.tcl
 source flow/ptc_chan/route_common.tcl
-source flow/ptc_chan/trial/clock_trunk.tcl
+source flow/ptc_chan/clock_trunk.tcl
 set out $::env(CHAN_ROUTE_BUILD)
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(TREE_STAGE)] ? $::env(TREE_STAGE) : "5_2_detail_route"}]
