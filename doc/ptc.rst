@@ -959,8 +959,11 @@ The partition's clock has 4,387 register sinks, the clock pins of the three
 SRAMs and 230 clock gates (``sg13g2_slgcp_1``, the kit's only gate with a
 test enable, drive strength 1). Of the gates, 193 drive eight flops or fewer
 (the FIR's lane gates: 64 of two flops, 128 of eight and one of four) and 37
-drive 14 to 200. The tree is built by ``flow/ptc_chan/4_1_cts.tcl`` to this
-plan:
+drive 14 to 200. The tree stage (``flow/ptc_chan/4_1_cts.tcl`` with the
+procedures of ``flow/ptc_chan/clock_trunk.tcl``) builds the whole tree by
+query of the netlist and calls no tree builder. Every register and SRAM
+clock pin sits exactly seven cells below the ``clk`` pin: the pin buffer,
+then levels 5 to 0.
 
 .. list-table::
    :header-rows: 1
@@ -968,54 +971,72 @@ plan:
    * - level
      - cell
      - placement and load
-   * - root
+   * - pin buffer
      - ``sg13g2_buf_16``
-     - at the ``clk`` pin on the south edge; its net is held (dont_touch)
-   * - trunk and inner levels
-     - ``sg13g2_buf_16`` at each net's root, ``sg13g2_buf_8`` below it
-     - at most 8 loads, a buffer every 150 um of wire
-   * - leaves
-     - ``sg13g2_buf_4``
-     - clusters of at most 8 flops within 50 um
+     - at the ``clk`` pin on the south edge; drives the root alone
+   * - 5 (root)
+     - ``sg13g2_buf_16``
+     - at the centre of its loads: the level-4 buffers and the five FIR stage
+       gates
+   * - 4
+     - ``sg13g2_buf_16``
+     - level-3 buffers and the gates of more than 64 flops
+   * - 3, 2 and 1
+     - sized per buffer, ``sg13g2_buf_1`` to ``sg13g2_buf_16``
+     - at most 8 loads each, at the centre of their box; a group's box
+       (width plus height) at most 700 um on level 2 and 400 um on level 1
+   * - 0 (leaves)
+     - sized per buffer, ``sg13g2_buf_1`` to ``sg13g2_buf_8``
+     - at most 8 flops or SRAM clock pins within 200 um, at their centroid
    * - clock gates
      - ``sg13g2_slgcp_1``
-     - at the centroid of the flops they drive
-   * - gated nets of 8 flops or fewer
-     - none
-     - the gate drives its flops itself
-   * - gated nets of more than 8 flops
-     - a subtree of the same cells below the gate
-     -
+     - beside the top buffer of its own branch, which it alone drives; the
+       gate takes the place of one buffer level
    * - SRAM clock pins
      - none
-     - the nearest leaf net of the ungated tree with fewer than 8 loads
+     - leaf loads like the flops
 
-The builder places each gate's clock pin as if it were a flop, so the flops
-behind a gate come one gate delay late. After the build each gate moves up
-its own branch, to the tree net at which its flops' mean arrival comes
-nearest the mean of all flops less 0.1 ns, in three passes (each move loads
-the net that the gate joins). The builder balances the gated branches against
-the ungated ones with delay buffers at the head of the ungated tree, eight
-``sg13g2_buf_16`` (about 1.0 ns at the slow corner) in the routed build.
-That padding, with the gate's own delay of 0.45 to 0.6 ns, sets the
-insertion delay. Removing it and moving the gates further up lowered the
-mean insertion by 0.3 to 0.6 ns in trials at placement, but the skew rose
-to between 0.9 and 1.8 ns, since a gate can only join a net with room for
-one more load.
+At each level the loads are cut into groups of at most 8 along the longer
+side of their box, at the widest gap. Below a gate, the branch takes as many
+levels as its flop count needs (a lane gate's buffer is its leaf), so the
+gate hangs on the level above. The five FIR stage gates, whose flops spread
+over more than 900 um, take one more level and hang on the root, since their
+long nets otherwise make their flops the latest of the tree. A gate never
+drives a flop: on eight flops ``sg13g2_slgcp_1`` gives them 0.35 ns of slew
+at the typical corner, against the 150 ps that sign-off allows.
 
-The first ECO round gives every gate that drives flops a ``sg13g2_buf_4``
-leaf beside it, for the clock-pin slew, and that leaf adds 0.15 to 0.24 ns
-to its flops only. The gate moves above were chosen on placement estimates
-before it existed, so on the routed tree the FIR's lane flops set both ends
-of the spread (2.139 to 2.693 ns at the slow corner, against 2.268 to
-2.675 ns for every other flop). A clock balance round after the ECO rounds
-(``flow/ptc_chan/5_6_clock_balance.tcl``) therefore works on the routed and
-extracted tree. It takes the unit (a gate, an ungated leaf buffer or an
-SRAM clock pin) that holds the earliest or the latest flop and joins it to
-another net of the ungated tree with fewer than 8 loads within 120 um,
-whose arrival brings its flops nearest the mean, until the spread is
-0.30 ns or no move helps. Only pins change, so only the two nets of each
-move are routed again, and the round's hold repair follows.
+Each buffer first takes the size whose delay into its own load (wire and
+pins) comes nearest 0.20 ns at the slow corner, from the cell tables, with
+slew held to 0.30 ns above the leaves and 0.20 ns at them. Placement
+estimates give every clock wire 2.5 ohm/um, while the routed tree's upper
+nets lie on Metal4 and Metal5 with about a third of that, so the stage then
+balances the tree on a global route of the placed design made for its
+parasitics only:
+
+- a buffer of one or two loads whose registers all come more than 0.1 ns
+  early gives its loads to another buffer of the same level and branch
+  within 300 um, and a buffer left without loads goes;
+- a tree buffer or gate whose registers all come more than 0.08 ns late
+  joins the net one level above its own, where there is room;
+- three passes from the root down resize each buffer to bring the mean of
+  its registers to the mean of all, then one more pass on the leaves after
+  a last route.
+
+After detailed routing and the three ECO rounds, the clock balance round
+(``flow/ptc_chan/5_6_clock_balance.tcl``) works on the routed tree, with the
+parasitics extracted as sign-off extracts them. Routed parasitics stay on
+their nets when a cell changes size, so each trial size is timed by the tool
+itself. At each step the round tries every size of every tree buffer above a
+register within 20 ps of either end of the spread, keeps the one change that
+narrows the spread most (a lower level wins a near tie), and stops at
+0.20 ns, when no size gains 3 ps, or after 12 steps. No size may put the
+latest register past 1.8 ns. Only the nets of the resized buffers and of the
+round's hold buffers are routed again.
+
+The project's clock check (``make check-chan-physical``) holds the
+partition to its targets on sign-off's parasitics: skew at most 0.25 ns at
+the slow and fast corners in both modes, and the latest register at most
+1.8 ns at the slow corner.
 
 DFT
 ---

@@ -1,6 +1,14 @@
 Partition clock trunk trial: a tree built by levels
 ====================================================
 
+The trial's stages are now the build's: ``4_1_cts_trunk.tcl`` became
+``flow/ptc_chan/4_1_cts.tcl``, ``5_6_trunk_balance.tcl`` became the clock
+balance round ``flow/ptc_chan/5_6_clock_balance.tcl`` (after the ECO rounds,
+on their routed database), and ``clock_trunk.tcl``, ``trunk_balance.tcl``,
+``extracted_tree.tcl`` and ``clock_slew_typical.tcl`` moved from
+``flow/ptc_chan/trial/`` to ``flow/ptc_chan/``. The paths below are those of
+the trial.
+
 Run ``chan-trunk-trial`` replaces the partition's tree stage with
 ``flow/ptc_chan/trial/4_1_cts_trunk.tcl``, which builds the whole tree by
 script and calls no tree builder. Everything else of the stage is kept: the
@@ -353,9 +361,37 @@ The nine nets routed again are ``clknet_level4_2``, ``clknet_level3_19``,
 buffer. The router read 28 violations after its first pass over them, 1
 after the second and third, and none at the end (17 min). Setup repair found
 nothing to do. The log's "0 of them had wires" means that these nets had
-already lost their wires in the session before the round took them out. The
-cause was not traced, but the nets were routed and every signal net of the
-written database has its wires.
+already lost their wires in the session before the round took them out.
+Run ``chan-trunk-probe`` traced when: a copy of the build's clock balance
+round (``flow/ptc_chan/5_6_clock_balance.tcl``, which took this round's
+steps) on the trial's routed database, with parasitics extracted as the
+round extracts them, stopped before the routing and printed, after each step, whether four of the
+resized buffers' nets (``clknet_level2_17``, ``clknet_level2_45``,
+``clknet_level3_19``, ``clknet_level4_2``) still had wires. They kept them
+through the size search, the removal of the fillers, the start of the
+incremental global route, the size changes, the reports and the setup
+repair (which changed nothing), and all four had lost them after the hold
+repair (``repair_timing -hold``). A plain ``swapMaster``, a move and
+``estimate_parasitics -global_routing`` with the incremental route open kept
+the wires in a separate session. So the wires go inside the hold repair,
+while the incremental global route is open; which call takes them out was
+not traced in the tool's code. The same log line reads 0 in the build's
+second and third ECO rounds, whose repairs also run inside an incremental
+route. The nets that lose their wires are among those that the round routes
+again, and every signal net of the written database has its wires.
+
+.. code-block:: text
+
+   probe start: clknet_level2_17:wire clknet_level3_19:wire clknet_level4_2:wire clknet_level2_45:wire
+   probe after_balance: clknet_level2_17:wire clknet_level3_19:wire clknet_level4_2:wire clknet_level2_45:wire
+   probe after_remove_fillers: clknet_level2_17:wire clknet_level3_19:wire clknet_level4_2:wire clknet_level2_45:wire
+   probe after_start: clknet_level2_17:wire clknet_level3_19:wire clknet_level4_2:wire clknet_level2_45:wire
+   probe after_swap: clknet_level2_17:wire clknet_level3_19:wire clknet_level4_2:wire clknet_level2_45:wire
+   probe after_report_tree: clknet_level2_17:wire clknet_level3_19:wire clknet_level4_2:wire clknet_level2_45:wire
+   probe after_setup_repair: clknet_level2_17:wire clknet_level3_19:wire clknet_level4_2:wire clknet_level2_45:wire
+   probe after_hold_repair: clknet_level2_17:none clknet_level3_19:none clknet_level4_2:none clknet_level2_45:none
+   probe after_legalise: clknet_level2_17:none clknet_level3_19:none clknet_level4_2:none clknet_level2_45:none
+
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +499,16 @@ On the round's own extraction (sign-off scaling) setup stays at +0.210 ns,
 hold rises to +0.051 ns and the tree is unchanged. The second and third ECO
 rounds, a sign-off run and the top on the partition's new views were not
 run.
+
+The build's clock balance round on the trial's routed database
+---------------------------------------------------------------
+
+Run ``chan-trunk-smoke`` ran the build's new clock balance round
+(``flow/ptc_chan/5_6_clock_balance.tcl``: the trial's balance steps, with
+the parasitics extracted in a session of its own as in the ECO rounds) on
+the trial's ``5_2_detail_route.odb`` in place of ``5_5_eco.odb``, at 3
+threads on CPUs 12 to 14, before the build used it. It resized the same
+four buffers to the same sizes as ``chan-trunk-balance``, routed the same 9
+nets again with no violation and no antenna violation left (1,371 s), and
+ended at 1.390 to 1.599 ns, 0.209 ns of skew at the slow corner, setup
++0.210 ns and hold +0.054 ns on its own extraction.

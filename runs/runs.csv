@@ -50,3 +50,5 @@ signoff-clean-2,ptc_chan,dac4e43,final (one make signoff from an empty build fol
 signoff-clean-2,ptc_top,dac4e43,final (one make signoff from an empty build folder at 5fbda69; top-signoff-4),+0.126 (sign-off),0.000,+0.094,0,0 (drc),543797 (cell area),databases equal signoff-clean-1's byte for byte; SIGNOFF PASS 31 checks; make signoff: PASS in one invocation
 chan-trunk-balance,ptc_chan,dac4e43,5_6_trunk_balance (2 threads; on chan-trunk-trial's routed database),+0.210 (flow extraction; sign-off scaling),,+0.038,0,0,,four tree buffers resized; clock insertion 1.390 to 1.599 ns and skew 0.209 ns at slow; 9 nets routed again; not in the build
 chan-trunk-eco,ptc_chan,dac4e43,5_7_trunk_eco (8 threads; the build's first ECO round on chan-trunk-balance),+0.210 (flow extraction; sign-off scaling),0.000,+0.051,0,0 (antenna 0 after one round),,12 scan outputs gated; 1 slew and 1 fanout violation repaired; 44 nets routed again; clock skew 0.209 ns at slow unchanged; not in the build
+chan-trunk-smoke,ptc_chan,dac4e43,5_6_clock_balance (3 threads; the build's new clock balance round on chan-trunk-trial's routed database),+0.210 (flow extraction; sign-off scaling),,+0.054,0,0 (antenna 0 after 0 rounds),,the build's round repeats chan-trunk-balance: the same four tree buffers resized; clock insertion 1.390 to 1.599 ns and skew 0.209 ns at slow; 9 nets routed again
+chan-trunk-probe,ptc_chan,dac4e43,5_6_clock_balance up to its routing (4 threads; a copy that prints whether four resized tree nets have wires after each step),,,,,,,the wires of the resized buffers' nets go during repair_timing -hold with the incremental global route open; explains the log's "0 of them had wires"
