@@ -8,11 +8,13 @@ made on. Each was fixed in the plan and then in the design, and the fix
 column gives the design as built.
 
 The last column gives the latest result of the test or run that covers the
-finding. ``chan-signoff-5`` and ``top-signoff-4`` are the whole sign-off runs
-of the two levels inside ``make signoff`` of the build ``signoff-clean-2``
-(``runs/signoff-clean-2.rst``, RTL ``dac4e43``), one invocation from an
-empty build folder at ``5fbda69``. Their bench runs pass on the
-RTL and on the final netlist. ``function_top`` is ``signoff run
+finding. ``chan-signoff-7`` and ``top-signoff-6`` are whole sign-off runs of
+the two levels, with ``--record``, on the final databases of the build
+``signoff-clean-3`` (``runs/signoff-clean-3.rst``, RTL ``dac4e43``), one
+``make signoff`` from an empty build folder at ``afd53dd``; the runs inside
+it, ``chan-signoff-6`` and ``top-signoff-5``, passed every check but
+``record`` and, at the top, ``levels``. Their bench runs pass on the RTL and
+on the final netlist. ``function_top`` is ``signoff run
 signoff/ptc_top.toml --only lock,design,bench,coverage,mutants`` on
 ``dac4e43``.
 
@@ -49,7 +51,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``beam_tvalid`` and ``beam_tdata`` are registers. A frame dropped at a
        full buffer is counted in ``FRAME_DROPS``.
      - ``ptc_top_tb`` ``test=stream``
-     - pass in ``top-signoff-4``. In ``function_top`` ``FRAME_DROPS``
+     - pass in ``top-signoff-6``. In ``function_top`` ``FRAME_DROPS``
        equals the frames not received.
    * - R2
      - A posted table write is overtaken by ``CONTROL.RUN`` on the north
@@ -59,7 +61,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``ptc_bridge`` holds ``s_axi_bvalid`` until it arrives, and
        ``ptc_chan_regs`` alone decides a refusal.
      - ``ptc_top_tb`` and ``ptc_chan_tb`` ``test=config``
-     - pass in ``top-signoff-4`` and ``chan-signoff-5``
+     - pass in ``top-signoff-6`` and ``chan-signoff-7``
    * - R3
      - A forwarded read reply splits a two-beat pilot message, and the top
        pairs the wrong beats.
@@ -68,7 +70,7 @@ the same run on ``signoff/ptc_chan.toml``.
        (``ptc_pkg``). ``ptc_pilot_collect`` assembles each channel's pair in
        a register of its own, matched by ``seq``.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=links``
-     - pass in ``chan-signoff-5`` and ``top-signoff-4``
+     - pass in ``chan-signoff-7`` and ``top-signoff-6``
    * - R4
      - At L = 128, 144-cycle rounds fall behind the dumps and the latency
        grows past 190 cycles.
@@ -77,7 +79,7 @@ the same run on ``signoff/ptc_chan.toml``.
        cycles, and each partition has one link register in each direction.
        The plan's worst case was 169 cycles.
      - ``ptc_top_tb`` ``test=workload`` and ``test=latency``
-     - pass in ``top-signoff-4``, with ``FIGURE correction_latency_cycles``
+     - pass in ``top-signoff-6``, with ``FIGURE correction_latency_cycles``
        148 at ``test=workload`` (L = 16) and 108 to 148 over the runs,
        against 190
    * - R5
@@ -87,7 +89,7 @@ the same run on ``signoff/ptc_chan.toml``.
        and the drift log at 0xA000. The map is in the interface
        specification.
      - ``ptc_top_tb`` ``test=config``
-     - pass in ``top-signoff-4``
+     - pass in ``top-signoff-6``
    * - R6
      - A zero averager state or a switched-off pilot makes C wrap or the
        reciprocal undefined.
@@ -96,7 +98,7 @@ the same run on ``signoff/ptc_chan.toml``.
        saturates C to Q2.16, and keeps the channel's C when D is below
        ``THRESHOLD`` or 0, counting the event.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=pilots``
-     - pass in ``chan-signoff-5`` and ``top-signoff-4``
+     - pass in ``chan-signoff-7`` and ``top-signoff-6``
    * - R7
      - ``ctl_sync`` mid-period leaves partial sums, stale history and
        channels out of step.
@@ -106,7 +108,7 @@ the same run on ``signoff/ptc_chan.toml``.
        drops the open period without a dump, loads the averager and empties
        the history.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``
-     - pass in ``chan-signoff-5`` and ``top-signoff-4``
+     - pass in ``chan-signoff-7`` and ``top-signoff-6``
    * - R8
      - Edge SRAMs leave outline points over 150 um from a spare group.
      - medium
@@ -120,7 +122,7 @@ the same run on ``signoff/ptc_chan.toml``.
        point 130.2 um from a spare cell. Top: 129 groups, 6.46% of its logic
        area, farthest core point outside the partitions 140.1 um
        (``make check-chan-physical``, ``make check-top-physical`` in
-       ``signoff-clean-2``).
+       ``signoff-clean-3``).
    * - R9
      - Neither level measures the drop along the partition's TopMetal1.
      - medium
@@ -128,10 +130,10 @@ the same run on ``signoff/ptc_chan.toml``.
        (``flow/ptc_chan/2_3_pdn.tcl``). Each level is allowed 0.8% at the
        workload.
      - ``signoff`` ``ir`` at both levels
-     - pass. Partition 0.443% (VDD) and 0.400% (VSS) at the workload
-       (``chan-signoff-5``). Top 0.508% (VDD) and 0.687% (VSS), and 1.19% and
-       1.36% at 1.25 x with the partition's, against 2.0%
-       (``top-signoff-4``).
+     - pass. Partition 0.411% (VDD) and 0.356% (VSS) at the workload
+       (``chan-signoff-7``). Top 0.509% (VDD) and 0.679% (VSS), and 1.15% and
+       1.29% at 1.25 x with the partition's, against 2.0%
+       (``top-signoff-6``).
    * - R10
      - The widths of SRAM, halo and east column exceed the partition and the
        top region.
@@ -146,7 +148,7 @@ the same run on ``signoff/ptc_chan.toml``.
        912.00 um wide, channels and east strip 19.68 um, strips 18.90 um,
        die 6,515.04 x 1,277.64 um, aspect 5.10
        (``make check-top-physical``, floorplan widths, in
-       ``signoff-clean-2``).
+       ``signoff-clean-3``).
    * - S1
      - Restarts at an arbitrary sample rotate the two pilots against each
        other by 2 pi x 2n / 16 (pilots in bins 3 and 5, L = 16). At n = 4
@@ -157,7 +159,7 @@ the same run on ``signoff/ptc_chan.toml``.
        restarts.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``, model test
        ``test_pilot_phases_same_after_every_restart``
-     - pass in ``chan-signoff-5`` and ``top-signoff-4``, and the model test
+     - pass in ``chan-signoff-7`` and ``top-signoff-6``, and the model test
        at commit ``19b4d8c``
    * - S2
      - A 128-bit log record read as four words can be overwritten between
@@ -166,7 +168,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - In ``ptc_log`` a read of word 0 copies words 1 to 3 of the record
        into a holding register, and reads of words 1 to 3 return them.
      - ``ptc_top_tb`` ``test=log``
-     - pass in ``top-signoff-4``
+     - pass in ``top-signoff-6``
    * - M1
      - Mutant 22 of ``ptc_chan`` (``rtl/ptc_fir.sv`` line 285) moves the
        lower limit of the FIR output from -2^23 to -2^22, and no run
@@ -226,27 +228,34 @@ the same run on ``signoff/ptc_chan.toml``.
        ``make check-top-antenna`` (the kit's deck as shipped);
        ``check_input_pins`` in the partition's stages
      - partition: sign-off ``antenna`` and the kit's deck pass
-       (``chan-signoff-5``, ``make check-chan-antenna``: 0 polygons), 148
-       inputs each on one buffer within 28.2 um of its pin. Top: sign-off
+       (``chan-signoff-7``, ``make check-chan-antenna``: 0 polygons), 148
+       inputs each on one buffer within 23.6 um of its pin. Top: sign-off
        ``antenna`` passes with no note on the partitions' inputs
-       (``top-signoff-4``), and the kit's deck on the merged GDS marks
+       (``top-signoff-6``), and the kit's deck on the merged GDS marks
        nothing (0 polygons) (``make check-top-antenna``).
    * - F2
      - The partition's tree is 1,904 ``sg13g2_buf_16`` (89,082 um2), with
        2.35 to 2.67 ns of insertion and 0.327 ns of skew at the slow corner.
      - medium
-     - The tree follows the plan in the specification's section "Partition
-       clock tree" (``runs/chan-route-6.rst``).
-     - ``make check-chan-physical`` (clock tree), ``chan-route-6``
-     - tree cells 42,958 um2 against 89,082 (48%); clock network power
-       12.57 against 18.65 mW; insertion 2.335 ns and skew 0.441 ns at the slow
-       corner (``chan-signoff-5``), so the targets of 1.8 and 0.25 ns are
-       missed (``runs/chan-route-7.rst`` gives what limits them). The
-       project's clock check passes at 0.463 ns against its 0.5 ns bound
-       after the clock balance round (0.554 ns before). A tree built by
-       levels (``runs/chan-trunk-trial.rst``, not in the build) reads
-       1.390 to 1.599 ns and 0.209 ns of skew once routed and balanced,
-       with 19,327 um2 of tree cells.
+     - The tree is built by levels, by query of the netlist, to the plan in
+       the specification's section "Partition clock tree": every flop and
+       SRAM clock pin seven cells below ``clk``, each clock gate driving one
+       buffer, each buffer sized for its own load, then balanced on a trial
+       global route; after the ECO rounds a clock balance round resizes tree
+       buffers on the routed, extracted tree (``runs/chan-trunk-trial.rst``).
+       The project's clock check takes the targets as its bounds.
+     - ``make check-chan-physical`` (clock tree, both corners and modes),
+       ``signoff-clean-3``
+     - pass over the 4,390 flop and SRAM clock pins on sign-off's parasitics
+       (``chan-signoff-6``): 1.390 to 1.599 ns and 0.209 ns of skew at slow,
+       0.517 to 0.644 ns and 0.127 ns at fast; tree cells 19,327 um2 against
+       89,082 (22%); clock network power at the workload 5.74 mW against
+       18.65 mW, the partition 35.1 against 48.2 mW (sign-off's figures).
+       Open: sign-off's own ``clock_skew_ns`` reads 0.377 ns, since it also
+       counts the 12 lockup latches at the edge that opens them, and the
+       latch at the end of chain 1, alone on its leaf, arrives at 1.146 ns;
+       the balance counts edge-triggered pins only (``signoff/pending``,
+       ``chan_clock_tree``).
    * - F3
      - The top's tree was balanced on placement estimates that put ``clk``'s
        tree 0.6 ns longer than extraction did, so the partitions' registers
@@ -258,11 +267,11 @@ the same run on ``signoff/ptc_chan.toml``.
        latency, the ECO rounds trim each group's root chain on the routed
        parasitics, and the clock check fails when two group means differ by
        more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-2``
-     - pass: the group means lie within 0.116 ns at the slow corner on
-       sign-off's parasitics (``aclk`` 4.209, ``u_chan0`` 4.188, ``clk``
-       4.174, ``u_chan2`` 4.166, ``u_chan3`` 4.095, ``u_chan1`` 4.094 ns;
-       ``make check-top-physical`` in ``signoff-clean-2``). The extra hold uncertainty stays
+     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-3``
+     - pass: the group means lie within 0.081 ns at the slow corner on
+       sign-off's parasitics (``u_chan1`` 3.821, ``aclk`` 3.820, ``u_chan0``
+       3.796, ``clk`` 3.779, ``u_chan2`` 3.773, ``u_chan3`` 3.740 ns;
+       ``make check-top-physical`` in ``signoff-clean-3``). The extra hold uncertainty stays
        in the repair at global route only, where the estimates put ``clk``'s
        flops 0.37 ns, ``aclk``'s 0.14 ns and the partitions 0.11 to 0.33 ns
        later than the routed extraction (``signoff-clean-2``, stages
@@ -278,7 +287,7 @@ the same run on ``signoff/ptc_chan.toml``.
        (floorplan widths)
      - die 6,515.04 x 1,277.64 um (8,323,876 um2) within its goal,
        channels 19.68 um, aspect 5.10, no global-route overflow
-       (``top-signoff-4`` goals, ``signoff-clean-2``). The row in
+       (``top-signoff-6`` goals, ``signoff-clean-3``). The row in
        ``signoff/pending`` is gone.
    * - F5
      - The partition's ECO stage was unused: its incremental route stopped on
@@ -288,12 +297,14 @@ the same run on ``signoff/ptc_chan.toml``.
        of its own, routing only the nets they change
        (``flow/common/eco.tcl``).
      - ``chan-route-6`` rounds ``5_3_eco`` and ``5_4_eco``
-     - partition (``signoff-clean-2``): three ECO rounds routed 545, 64
-       and 4 nets again, and the clock balance round 77. Top: round 1
-       routed 80 nets again (scan-out gates, a group chain buffer, six gate
-       chain buffers out, hold buffers), round 2 two nets (two gate chain
-       buffers); setup +0.126 ns and hold +0.095 ns at sign-off's scaling
-       after round 2.
+     - partition (``signoff-clean-3``): the first ECO round routed 34
+       nets again (12 scan-out gates, hold buffers, one resize), the second
+       and third found nothing to change, and the clock balance round
+       resized four tree buffers and routed 7 nets again. Top: round 1
+       routed 34 nets again, round 2 none; setup +0.304 ns and hold
+       +0.071 ns at sign-off's scaling after round 2. In ``signoff-clean-2``
+       (the previous tree) the partition's rounds routed 545, 64 and 4
+       nets and its clock balance round 77.
    * - F6
      - No one target rebuilt both levels and ran sign-off and the project's
        scripts, and no four-state check of the final netlists existed.
@@ -303,7 +314,13 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-chan-xprop``, ``make check-top-xprop``
      - ``make signoff`` of ``signoff-clean-2``: PASS in one invocation
        from an empty build folder at ``5fbda69``, with SIGNOFF PASS at both
-       levels and every project script passing (``runs/signoff-clean-2.rst``). The
+       levels and every project script passing (``runs/signoff-clean-2.rst``).
+       ``make signoff`` of ``signoff-clean-3`` at ``afd53dd``, the first
+       with the new partition tree: FAIL on sign-off's ``record`` at both
+       levels (figures recorded for the previous tree) and ``levels`` at the
+       top, every other check and every project script passing; the record
+       was renewed on the same databases (``runs/signoff-clean-3.rst``),
+       and a passing ``make signoff`` at the renewed record is open. The
        four-state check passes on both final netlists and fails on a copy
        with an unreset ``s_axi_bvalid`` flop (``tests/xprop/xprop_fail.sh``).
    * - F7
@@ -325,8 +342,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``runs/``, ``make check-chan-physical`` (utilisation)
      - ``runs/chan-route-7.rst``, ``runs/top-route-19.rst``,
        ``runs/signoff-clean-1.rst``, ``runs/signoff-clean-2.rst``,
-       ``runs/chan-trunk-trial.rst``; utilisation by the locked definition
-       57.95% (partition) and 56.22% (top), each die within its goal
+       ``runs/chan-trunk-trial.rst``, ``runs/signoff-clean-3.rst``;
+       utilisation by the locked definition 56.03% (partition) and 56.08%
+       (top) in ``signoff-clean-3``, each die within its goal
        (``make check-chan-physical``, ``make check-top-physical``).
    * - F9
      - The beam stream's wires run 250 to 450 um up the beam column to their
@@ -337,10 +355,11 @@ the same run on ``signoff/ptc_chan.toml``.
      - The beam port buffers are ``sg13g2_buf_4`` beside the registers that
        drive them, so the long wire hangs on a buffer's output and the pin.
      - ``top-route-19``, ``top-route-20``, sign-off ``antenna``
-     - antenna nets at global route 116 to 58, after detailed routing 24 to
-       8, none of them on the beam stream, and no violation after one round
-       (``signoff-clean-2``); sign-off ``antenna`` passes
-       (``top-signoff-4``).
+     - antenna nets at global route 58, none after the repair there; after
+       detailed routing 6, then 1, and none after three rounds
+       (``signoff-clean-3``); sign-off ``antenna`` passes
+       (``top-signoff-6``). The beam stream's inputs had set the count in
+       ``top-route-19`` and ``top-route-20``.
    * - F10
      - The top region draws its current over up to 1,000 um of TopMetal1
        from the bus, and its drop at the workload was 1.03% on VSS and
@@ -348,9 +367,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - high
      - A second set of TopMetal1 pairs over the region and 20 um VSS stubs
        (``flow/ptc_top/2_3_pdn.tcl``).
-     - sign-off ``ir`` (``top20_check``, ``top-signoff-4``)
-     - pass: 0.687% (VSS) and 0.508% (VDD) at the workload with the
-       partitions' power (``top-signoff-4``), against 1.03% and 0.86% on the
+     - sign-off ``ir`` (``top20_check``, ``top-signoff-6``)
+     - pass: 0.679% (VSS) and 0.509% (VDD) at the workload with the
+       partitions' power (``top-signoff-6``), against 1.03% and 0.86% on the
        earlier grid without it (``top20_check``)
    * - F11
      - On the routed top, the flops behind ``u_beam``'s slot 2 gate came
@@ -360,16 +379,17 @@ the same run on ``signoff/ptc_chan.toml``.
      - Each clock gate's delay chain gives up or gains whole buffers toward
        the mean in the top's ECO rounds (``flow/ptc_top/5_3_eco.tcl``).
      - ``make check-top-physical`` (clock tree)
-     - pass: ``clk`` skew 0.236 ns at the slow corner and 0.083 ns at the
-       fast one (``make check-top-physical``); sign-off's ``clocks`` pass
+     - pass: ``clk`` skew 0.263 ns at the slow corner and 0.097 ns at the
+       fast one (``make check-top-physical`` in ``signoff-clean-3``);
+       sign-off's ``clocks`` pass
    * - P1
      - The north strip goes back to 18.90 um, the width at which a trial
        global route of the first floorplan overflowed, with the same 29 nets.
      - high
      - The strip stays at 18.90 um, proved by global route of the chosen
        outline before detailed routing.
-     - global route of ``signoff-clean-2``
-     - no overflow at global route in ``signoff-clean-2``
+     - global route of ``signoff-clean-3``
+     - no overflow at global route in ``signoff-clean-3``
    * - P2
      - The beam stream's output budget counts 4.455 ns from the clock pin and
        leaves out the tree's insertion and OCV.
@@ -377,8 +397,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - No change. Port budgets count from the mean clock arrival at the
        registers, as sign-off defines them, and the port registers are
        timed with propagated clocks and 5% OCV.
-     - sign-off ``slack`` output setup, ``top-signoff-4``
-     - pass: sign-off ``slack`` at every corner in both modes, beam outputs included (``top-signoff-4``)
+     - sign-off ``slack`` output setup, ``top-signoff-6``
+     - pass: sign-off ``slack`` at every corner in both modes, beam outputs included (``top-signoff-6``)
    * - P3
      - The trunk reaches the four partitions with 0.4 to 1.75 ns of latency
        and ``aclk`` has no target, so aclk-to-clk paths fail hold and the
@@ -388,11 +408,11 @@ the same run on ``signoff/ptc_chan.toml``.
        registers, with the partition's own latency from its timing view, and
        pads ``aclk`` to ``clk``. The clock check fails when two group means
        differ by more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-2``
-     - pass: the group means lie within 0.116 ns at the slow corner on
-       sign-off's parasitics (``aclk`` 4.209, ``u_chan0`` 4.188, ``clk``
-       4.174, ``u_chan2`` 4.166, ``u_chan3`` 4.095, ``u_chan1`` 4.094 ns;
-       ``make check-top-physical`` in ``signoff-clean-2``).
+     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-3``
+     - pass: the group means lie within 0.081 ns at the slow corner on
+       sign-off's parasitics (``u_chan1`` 3.821, ``aclk`` 3.820, ``u_chan0``
+       3.796, ``clk`` 3.779, ``u_chan2`` 3.773, ``u_chan3`` 3.740 ns;
+       ``make check-top-physical`` in ``signoff-clean-3``).
    * - P4
      - No chip tap can be joined from the north edge: every tap lies behind
        a TopMetal2 line of the other net.
@@ -403,33 +423,34 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``flow/ptc_top/2_3_pdn.tcl`` tap check (fails on a moved tap,
        ``tests/flow/supply_taps_fail.sh``), sign-off ``lvs`` and ``ir``,
        ``make check-top-physical`` (taps)
-     - the stage's tap check passes in ``signoff-clean-2``; sign-off
-       ``lvs`` and ``ir`` pass (``top-signoff-4``); the taps carry 31.1 to 35.4 mA (VDD) and 16.5 to 49.8 mA (VSS)
-       and add up to the rail's 172.3 mA (``make check-top-taps``)
+     - the stage's tap check passes in ``signoff-clean-3``; sign-off
+       ``lvs`` and ``ir`` pass (``top-signoff-6``); the taps carry 29.5 to
+       30.8 mA (VDD) and 13.8 to 46.3 mA (VSS) and add up to the rail's
+       148.9 mA (``make check-top-taps``)
    * - P5
      - The two north-strip TopMetal2 lines sit over rails of one net, so one
        of them has no rail of its own beneath it.
      - low
      - None. pdngen joins each line to its own net's straps, and the grid
        check passes.
-     - sign-off ``grid``, ``top-signoff-4``
-     - pass (``top-signoff-4``)
+     - sign-off ``grid``, ``top-signoff-6``
+     - pass (``top-signoff-6``)
    * - P6
      - The IR shares of 1.0% a level at 1.25 x add up to 2.0%, not under it.
      - low
      - The sum is measured, not only budgeted.
      - sign-off ``ir`` at both levels
-     - pass: partition 0.443% (VDD) and 0.400% (VSS), top 0.508% and
-       0.687%, sums at 1.25 x 1.19% and 1.36% against 2.0%
-       (``chan-signoff-5``, ``top-signoff-4``)
+     - pass: partition 0.411% (VDD) and 0.356% (VSS), top 0.509% and
+       0.679%, sums at 1.25 x 1.15% and 1.29% against 2.0%
+       (``chan-signoff-7``, ``top-signoff-6``)
    * - P7
      - The plan's top utilisation counts the die's margin rows as core.
      - medium
      - The utilisation check counts the core outside the partitions, as the
        locked definition does; the die meets its area goal.
      - ``make check-top-physical`` (utilisation)
-     - pass: 56.22% by the locked definition against 54%, the die within
-       its goal (``make check-top-physical``)
+     - pass: 56.08% by the locked definition against 54%, the die within
+       its goal (``make check-top-physical`` in ``signoff-clean-3``)
    * - P8
      - Points on a channel's centre line and at the core's north-east corner
        can lie over 150 um from every spare group.
@@ -461,7 +482,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - No RTL change: the dump registers hold the period's sums until the
        next dump. The specification now says so.
      - ``ptc_chan_tb`` ``test=pilots``
-     - pass in ``chan-signoff-5``
+     - pass in ``chan-signoff-7``
    * - P11
      - The outcome of ``ctl_run`` falling during an averager update is not
        specified.
@@ -469,4 +490,4 @@ the same run on ``signoff/ptc_chan.toml``.
      - The specification states that an update that has started completes
        and its message leaves.
      - ``ptc_chan_tb`` ``test=restart``
-     - pass in ``chan-signoff-5``
+     - pass in ``chan-signoff-7``

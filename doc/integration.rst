@@ -11,9 +11,11 @@ are given in the interface specification and the behaviour behind them in
 the specification.
 
 Every figure in these notes comes from the databases of the build
-``signoff-clean-2`` (``make signoff`` from an empty build folder, RTL
-``dac4e43``) and its sign-off runs ``chan-signoff-5`` and ``top-signoff-4``,
-unless a run or database is named beside it.
+``signoff-clean-3`` (``make signoff`` from an empty build folder, RTL
+``dac4e43``) and its sign-off runs ``chan-signoff-6`` and ``top-signoff-5``
+(inside ``make signoff``; on the same databases ``chan-signoff-7`` and
+``top-signoff-6`` give SIGNOFF PASS with the renewed record), unless a run or
+database is named beside it.
 
 Outline and pins
 ----------------
@@ -259,10 +261,10 @@ Sign-off computes the block's drop with each tap an ideal source, and a tap
 left out moves current to its neighbours and raises the drop.
 
 At the workload (``test=workload``, typical corner, 1.2 V) the block draws
-172.34 mA a rail, the four partitions at their own run's power
+148.92 mA a rail, the four partitions at their own run's power
 included. Each tap's current below is the sum over the grid's resistors
 that leave the tap's shape in sign-off's static IR solution of
-``top-signoff-4`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
+``top-signoff-5`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
 five taps of a rail add up to its current (``make check-top-taps``). Taps
 are numbered from the west, as in the table above.
 
@@ -273,25 +275,25 @@ are numbered from the west, as in the table above.
      - VDD (mA)
      - VSS (mA)
    * - 1
-     - 31.14
-     - 49.79
+     - 30.80
+     - 46.34
    * - 2
-     - 35.39
-     - 35.45
+     - 29.62
+     - 29.69
    * - 3
-     - 35.25
-     - 35.34
+     - 29.49
+     - 29.57
    * - 4
-     - 35.26
-     - 35.26
+     - 29.50
+     - 29.50
    * - 5
-     - 35.28
-     - 16.49
+     - 29.53
+     - 13.81
 
 The first VSS tap, between the region and ``u_chan0``, carries the region's
 current and half of ``u_chan0``'s, and the last one, at the east edge, only
-half of ``u_chan3``'s. A tap carries at most 49.8 mA at the workload and
-62.2 mA at 1.25 times it.
+half of ``u_chan3``'s. A tap carries at most 46.3 mA at the workload and
+57.9 mA at 1.25 times it.
 
 The specification shares the IR-drop limit between the levels. Each level is
 allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
@@ -306,15 +308,15 @@ allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
      - sum at 1.25 x
      - left of 2.0%
    * - VDD
-     - 0.443%
-     - 0.508%
-     - 1.19%
-     - 0.81 points
+     - 0.411%
+     - 0.509%
+     - 1.15%
+     - 0.85 points
    * - VSS
-     - 0.400%
-     - 0.687%
-     - 1.36%
-     - 0.64 points
+     - 0.356%
+     - 0.679%
+     - 1.29%
+     - 0.71 points
 
 The partition's figure starts at its TopMetal1 supply pins and the top's at
 the taps. The chip's drop up to the taps comes on top of both.
@@ -332,7 +334,7 @@ path carries for jitter.
 
 The worst paths between the clocks show what a phase error would take. The
 project's clock check times them on sign-off's layout and parasitics of
-``top-signoff-4`` with the functional constraints and propagated clocks,
+``top-signoff-5`` with the functional constraints and propagated clocks,
 and prints the worst path from each clock to the other:
 
 .. list-table::
@@ -342,16 +344,17 @@ and prints the worst path from each clock to the other:
      - setup, slow
      - hold, fast
    * - ``aclk`` to ``clk``
-     - +0.831 ns
-     - +0.270 ns
+     - +1.626 ns
+     - +0.209 ns
    * - ``clk`` to ``aclk``
-     - +3.743 ns
-     - +0.362 ns
+     - +3.757 ns
+     - +0.410 ns
 
 An ``aclk`` edge late against ``clk`` uses up the hold slack from ``clk`` to
-``aclk`` (``u_bridge.a_resp_rdata[31]$_DFFE_PP_/Q`` to ``u_axi.s_axi_rdata[31]$_DFFE_PP_/D``), so
-0.362 ns is the most that the layout can absorb. An early edge uses up
-the 0.270 ns of the other direction.
+``aclk`` (``u_bridge.resp_toggle_q$_DFFE_PN0P_/Q`` to
+``u_bridge.resp_seen_q$_DFF_PN0_/D``), so 0.410 ns is the most that the
+layout can absorb. An early edge uses up the 0.209 ns of the other
+direction.
 
 The shift constraints run both clocks at 25 MHz (40 ns) with rising edges
 aligned, so the chip's ``aclk`` must follow the shift clock during shift.
@@ -367,15 +370,15 @@ arrival):
      - typical
      - fast
    * - ``clk``
-     - 3.976 ns
-     - 2.534 ns
-     - 1.757 ns
+     - 3.599 ns
+     - 2.302 ns
+     - 1.609 ns
    * - ``aclk``
-     - 4.009 ns
-     - 2.486 ns
-     - 1.684 ns
+     - 3.638 ns
+     - 2.256 ns
+     - 1.528 ns
 
-The port registers of both clocks lie within 0.120 ns of their mean
+The port registers of both clocks lie within 0.091 ns of their mean
 at the slow corner (sign-off's ``clocks``).
 
 Port budgets
@@ -448,7 +451,7 @@ so the insertion delay above is not part of it. Inputs are driven by an
 reset synchronisers is bounded to 8.5 ns with the clock latency left out, and
 removal is not checked on the pin, since the synchronisers resample the
 release. In ``shift`` the tester holds it released. The worst output setup at
-sign-off is +2.910 ns (``beam_tdata[69]``, slow).
+sign-off is +3.320 ns (``beam_tdata[71]``, slow).
 
 Reset
 -----
@@ -570,7 +573,7 @@ nets, and a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold. At
 the top the partitions are timed by their own Liberty views, written from
 their final database one corner at a time. Flat timing over both levels'
 netlists and parasitics (``make flat-sta``) passes in both modes, with a worst
-setup of +0.143 ns (``func``, slow) and hold of +0.028 ns (fast).
+setup of +0.163 ns (``func``, slow) and hold of +0.068 ns (fast).
 
 These figures rest on estimates:
 
@@ -586,7 +589,7 @@ These figures rest on estimates:
   added, and the chip's grid and package are not included.
 - Power is that of the typical corner, with activity from a simulation
   without cell delays, so glitch power is left out. Each partition counts
-  with the 48.2 mW of its own workload run.
+  with the 35.1 mW of its own workload run.
 
 Antennas at the partition boundary
 ----------------------------------
@@ -603,7 +606,7 @@ built so that the abstract can:
   (``buffer_input_pins`` in ``flow/ptc_chan/route_common.tcl``).
 - After the clock tree and after every ECO round, the flow checks that each
   input reaches one buffer within 30 um of its pin (``check_input_pins``).
-  In this build the 148 inputs reach theirs within 28.2 um.
+  In this build the 148 inputs reach theirs within 23.6 um.
 - The abstract (``build/ptc_chan/views/ptc_chan.lef``, written with
   ``flow/common/lef_antenna.tcl``) carries ``ANTENNAPARTIALMETALAREA`` and
   ``ANTENNAPARTIALCUTAREA`` by layer on every signal pin,
@@ -639,17 +642,17 @@ and sign-off's DRC with the kit's density deck is clean at both levels.
      - partition
      - top
    * - decap cells
-     - 44,560
-     - 32,225
+     - 47,139
+     - 32,418
    * - gaps of 1.92 um or more with fill only
      - 0
      - 0
    * - density Metal1 to Metal5
-     - 44.0% to 50.1%
-     - 45.4% to 54.1%
+     - 44.4% to 50.2%
+     - 45.7% to 54.0%
    * - density TopMetal1, TopMetal2
-     - 40.3%, 45.5%
-     - 33.4%, 59.9%
+     - 40.1%, 45.5%
+     - 33.6%, 59.9%
 
 The decap figures come from the project's checks (``make check-chan-physical``,
 ``make check-top-physical``) and the densities from the fill stage's log.

@@ -959,42 +959,53 @@ The partition's clock has 4,387 register sinks, the clock pins of the three
 SRAMs and 230 clock gates (``sg13g2_slgcp_1``, the kit's only gate with a
 test enable, drive strength 1). Of the gates, 193 drive eight flops or fewer
 (the FIR's lane gates: 64 of two flops, 128 of eight and one of four) and 37
-drive 14 to 200. The tree stage (``flow/ptc_chan/4_1_cts.tcl`` with the
-procedures of ``flow/ptc_chan/clock_trunk.tcl``) builds the whole tree by
-query of the netlist and calls no tree builder. Every register and SRAM
-clock pin sits exactly seven cells below the ``clk`` pin: the pin buffer,
-then levels 5 to 0.
+drive 14 to 200. The 12 scan chains' lockup latches (``sg13g2_dllrq_1``)
+take the clock on their ``GATE_N`` pins. The tree stage
+(``flow/ptc_chan/4_1_cts.tcl`` with the procedures of
+``flow/ptc_chan/clock_trunk.tcl``) builds the whole tree by query of the
+netlist and calls no tree builder. Every register and SRAM clock pin sits
+exactly seven cells below the ``clk`` pin: the pin buffer, then levels 5 to
+0. The cells of each level as built (``signoff-clean-3``):
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cell
+     - cells
      - placement and load
    * - pin buffer
-     - ``sg13g2_buf_16``
+     - 1 ``sg13g2_buf_16``
      - at the ``clk`` pin on the south edge; drives the root alone
    * - 5 (root)
-     - ``sg13g2_buf_16``
+     - 1 ``sg13g2_buf_16``
      - at the centre of its loads: the level-4 buffers and the five FIR stage
        gates
    * - 4
-     - ``sg13g2_buf_16``
+     - 3 ``sg13g2_buf_16``
      - level-3 buffers and the gates of more than 64 flops
-   * - 3, 2 and 1
-     - sized per buffer, ``sg13g2_buf_1`` to ``sg13g2_buf_16``
-     - at most 8 loads each, at the centre of their box; a group's box
-       (width plus height) at most 700 um on level 2 and 400 um on level 1
+   * - 3
+     - 24: 10 ``buf_16``, 8 ``buf_8``, 3 ``buf_4``, 1 ``buf_2``, 2 ``buf_1``
+     - at most 8 loads: level-2 buffers and gates of 14 to 64 flops
+   * - 2
+     - 69: 7 ``buf_16``, 33 ``buf_8``, 17 ``buf_4``, 12 ``buf_2``
+     - at most 8 loads within 700 um (box width plus height): level-1
+       buffers and the 193 FIR lane gates
+   * - 1
+     - 130: 25 ``buf_16``, 46 ``buf_8``, 43 ``buf_4``, 7 ``buf_2``, 9 ``buf_1``
+     - at most 8 leaves within 400 um
    * - 0 (leaves)
-     - sized per buffer, ``sg13g2_buf_1`` to ``sg13g2_buf_8``
-     - at most 8 flops or SRAM clock pins within 200 um, at their centroid
+     - 814: 36 ``buf_16``, 264 ``buf_8``, 294 ``buf_4``, 134 ``buf_2``,
+       86 ``buf_1``
+     - at most 8 flops, SRAM clock pins or lockup latches within 200 um, at
+       their centroid
    * - clock gates
-     - ``sg13g2_slgcp_1``
+     - 230 ``sg13g2_slgcp_1``
      - beside the top buffer of its own branch, which it alone drives; the
        gate takes the place of one buffer level
-   * - SRAM clock pins
-     - none
-     - leaf loads like the flops
+
+The tree's cells take 19,327 um2, against 89,082 um2 for the tree builder's
+``sg13g2_buf_16`` throughout (``chan-route-5``) and 42,958 um2 for the
+previous build's tree (``signoff-clean-2``).
 
 At each level the loads are cut into groups of at most 8 along the longer
 side of their box, at the widest gap. Below a gate, the branch takes as many
@@ -1005,9 +1016,13 @@ long nets otherwise make their flops the latest of the tree. A gate never
 drives a flop: on eight flops ``sg13g2_slgcp_1`` gives them 0.35 ns of slew
 at the typical corner, against the 150 ps that sign-off allows.
 
-Each buffer first takes the size whose delay into its own load (wire and
-pins) comes nearest 0.20 ns at the slow corner, from the cell tables, with
-slew held to 0.30 ns above the leaves and 0.20 ns at them. Placement
+Each buffer first takes the size, from ``sg13g2_buf_1`` to
+``sg13g2_buf_16``, whose delay into its own load (wire and pins) comes
+nearest 0.20 ns at the slow corner, from the cell tables, with slew held to
+0.30 ns above the leaves and 0.20 ns at them. The balance passes below
+choose a leaf's size from ``sg13g2_buf_1`` to ``sg13g2_buf_8`` only, since a
+large leaf loads its parent; 36 leaves keep the ``sg13g2_buf_16`` of the
+first sizing. Placement
 estimates give every clock wire 2.5 ohm/um, while the routed tree's upper
 nets lie on Metal4 and Metal5 with about a third of that, so the stage then
 balances the tree on a global route of the placed design made for its
@@ -1037,6 +1052,42 @@ The project's clock check (``make check-chan-physical``) holds the
 partition to its targets on sign-off's parasitics: skew at most 0.25 ns at
 the slow and fast corners in both modes, and the latest register at most
 1.8 ns at the slow corner.
+
+In ``signoff-clean-3`` the clock balance round resized four buffers
+(``clkbuf_level2_17`` and ``clkbuf_level2_45`` from ``sg13g2_buf_8`` to
+``sg13g2_buf_2``, ``clkbuf_level3_19`` and ``clkbuf_level3_11`` from
+``sg13g2_buf_4`` to ``sg13g2_buf_8``) and routed 7 nets again. On
+sign-off's parasitics (``chan-signoff-6``) the project's clock check reads,
+over the 4,390 flop and SRAM clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ns)
+     - mean (ns)
+     - skew (ns)
+   * - slow, late
+     - 1.390 to 1.599
+     - 1.510
+     - 0.209
+   * - fast, early
+     - 0.517 to 0.644
+     - 0.592
+     - 0.127
+
+Sign-off's own ``clock_skew_ns`` figure is 0.377 ns at the slow corner. It
+also counts the 12 lockup latches, at the edge that opens them, and the
+latch at the end of chain 1 (``scan_chain1_lockup_end``), alone on its leaf
+near its ``scan_out`` pin, arrives at 1.146 ns; the other 11 arrive at
+1.309 to 1.382 ns. Over its 4,387 flops sign-off reads 1.323 to 1.523 ns,
+0.199 ns. The balance counts edge-triggered pins only, so it does not see
+the latches. The paths through the latches are timed in both modes by
+sign-off's ``slack``, which passes, and its clock check puts the earliest
+latch 0.291 ns from the mean in shift against its bound of 1.2 ns. The
+specification's skew target is met over the flop and SRAM clock pins and
+missed by sign-off's figure, which counts the latches; review row F2
+lists it.
 
 DFT
 ---

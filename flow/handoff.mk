@@ -3,6 +3,8 @@
 # sign-off judged, into build/handoff/. Every view is then read back.
 
 HANDOFF := build/handoff
+# The folder of the sign-off runs whose verdict and inputs the views follow.
+HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_CPUS ?= 11
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -threads 1 -exit
 HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_DB=build/$(1)/final.odb HANDOFF_LOGS=$(HANDOFF)/logs
@@ -17,7 +19,7 @@ handoff:
 	mkdir -p $(HANDOFF)/ptc_top $(HANDOFF)/ptc_chan $(HANDOFF)/logs
 
 # COPIES
-	$(PYTHON) flow/handoff/collect.py --out $(HANDOFF)
+	$(PYTHON) flow/handoff/collect.py --out $(HANDOFF) --signoff $(HANDOFF_SIGNOFF)
 
 # NETLISTS AND THE TOP'S ABSTRACT
 	$(call HANDOFF_ENV,ptc_chan) $(HANDOFF_OPENROAD) -log $(HANDOFF)/logs/netlist_ptc_chan.log flow/handoff/netlist.tcl

@@ -52,3 +52,5 @@ chan-trunk-balance,ptc_chan,dac4e43,5_6_trunk_balance (2 threads; on chan-trunk-
 chan-trunk-eco,ptc_chan,dac4e43,5_7_trunk_eco (8 threads; the build's first ECO round on chan-trunk-balance),+0.210 (flow extraction; sign-off scaling),0.000,+0.051,0,0 (antenna 0 after one round),,12 scan outputs gated; 1 slew and 1 fanout violation repaired; 44 nets routed again; clock skew 0.209 ns at slow unchanged; not in the build
 chan-trunk-smoke,ptc_chan,dac4e43,5_6_clock_balance (3 threads; the build's new clock balance round on chan-trunk-trial's routed database),+0.210 (flow extraction; sign-off scaling),,+0.054,0,0 (antenna 0 after 0 rounds),,the build's round repeats chan-trunk-balance: the same four tree buffers resized; clock insertion 1.390 to 1.599 ns and skew 0.209 ns at slow; 9 nets routed again
 chan-trunk-probe,ptc_chan,dac4e43,5_6_clock_balance up to its routing (4 threads; a copy that prints whether four resized tree nets have wires after each step),,,,,,,the wires of the resized buffers' nets go during repair_timing -hold with the incremental global route open; explains the log's "0 of them had wires"
+signoff-clean-3,ptc_chan,dac4e43,final (one make signoff from an empty build folder at afd53dd; chan-signoff-6),+0.210 (sign-off),0.000,+0.064,0,0 (drc),732295 (cell area),tree built by levels: 1.390 to 1.599 ns and skew 0.209 ns at slow over flops and SRAMs (sign-off's clock_skew_ns 0.377 ns with the lockup latches); tree cells 19327 um2; power 35.1 mW; chan-signoff-6 FAIL on record only (previous tree's figures); chan-signoff-7 (--record) and release-chan-3 SIGNOFF PASS on the same databases
+signoff-clean-3,ptc_top,dac4e43,final (one make signoff from an empty build folder at afd53dd; top-signoff-5),+0.304 (sign-off),0.000,+0.068,0,0 (drc),541812 (cell area),clock groups within 0.081 ns; power 178.7 mW; top-signoff-5 FAIL on record and levels only; top-signoff-6 (--record) SIGNOFF PASS on the same databases; make signoff: FAIL

@@ -29,12 +29,15 @@ def expand(path, variables):
     return os.path.expandvars(path)
 
 
-def signed_off(level):
-    report = f"build/signoff/{level}/report.json"
+def signed_off(level, folder="build/signoff"):
+    report = f"{folder}/{level}/report.json"
     if not os.path.isfile(report):
         fail(f"no sign-off run of {level} ({report})")
     with open(report) as handle:
-        return report, json.load(handle)
+        run = json.load(handle)
+    if run.get("verdict") != "PASS":
+        fail(f"the sign-off run {report} says {run.get('verdict')}, not PASS")
+    return report, run
 
 
 def check_inputs(paths, report, run):
@@ -55,6 +58,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--top-config", default="signoff/ptc_top.toml")
+    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     arguments = parser.parse_args()
     out = arguments.out
     sources = {}
@@ -73,11 +77,11 @@ def main():
         if key not in libs:
             fail(f"{arguments.top_config} gives ptc_chan no {key} Liberty")
         views[corner] = expand(libs[key], variables)
-    top_report, top_run = signed_off("ptc_top")
+    top_report, top_run = signed_off("ptc_top", arguments.signoff)
     check_inputs(views.values(), top_report, top_run)
 
     # DATABASES AS SIGN-OFF JUDGED THEM
-    chan_report, chan_run = signed_off("ptc_chan")
+    chan_report, chan_run = signed_off("ptc_chan", arguments.signoff)
     check_inputs(["build/ptc_chan/final.odb", "build/ptc_chan/final.gds"], chan_report, chan_run)
     check_inputs(["build/ptc_top/final.odb", "build/ptc_top/final.gds"], top_report, top_run)
     for level in ("ptc_chan", "ptc_top"):
@@ -103,7 +107,7 @@ def main():
     # corner: plain SDC, with every port budget against its reference register.
     for level, report in (("ptc_chan", chan_report), ("ptc_top", top_report)):
         for mode in MODES:
-            sdc = f"build/signoff/{level}/timing/{mode}/{CORNERS['slow']}/effective.sdc"
+            sdc = f"{arguments.signoff}/{level}/timing/{mode}/{CORNERS['slow']}/effective.sdc"
             if not os.path.isfile(sdc):
                 fail(f"no {sdc}")
             copy(sdc, os.path.join(out, level, f"{level}_{mode}.sdc"), sources)
@@ -116,7 +120,8 @@ def main():
         match = re.match(r"compared (\d+) instances", texts[0]) if texts else None
         if not match:
             fail(f"the sign-off run of {level} gives no LVS instance count")
-        sources[f"lvs/{level}"] = {"instances": int(match.group(1)), "verdict": run["verdict"]}
+        sources[f"lvs/{level}"] = {"instances": int(match.group(1)), "verdict": run["verdict"],
+                                   "report": f"{arguments.signoff}/{level}/report.json"}
 
     with open(os.path.join(out, "sources.json"), "w") as handle:
         json.dump(sources, handle, indent=1)

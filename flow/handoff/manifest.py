@@ -49,7 +49,7 @@ def main():
         database = f"build/{level}/final.odb"
         lvs = sources[f"lvs/{level}"]
         lines.append(f"  {level}: {database} sha256 {sources[database]['sha256']}")
-        lines.append(f"    sign-off {lvs['verdict']} (build/signoff/{level}/report.json), "
+        lines.append(f"    sign-off {lvs['verdict']} ({lvs['report']}), "
                      f"LVS compared {lvs['instances']} instances")
     lines += ["", "files (sha256, bytes, file, made from)"]
 

@@ -53,10 +53,37 @@ expect() {
   fi
 }
 
+# NO SPARES
+# The routed partition without its spare groups (spare_<k>_<cell> and their
+# tie nets), so that the groups below are the only ones.
+make_db "$chan_routed" "$work/chan_no_spares.odb" <<'TCL'
+read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
+set removed 0
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]] && [llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "removed $removed spare cells"
+write_db $::env(BAD_DB)
+TCL
+no_spares=$work/chan_no_spares.odb
+
 # GOOD PARTITION
-# The routed partition with 81 spare groups on a 9 x 9 grid, legalised, and
-# fill that puts decap first into every gap.
-make_db "$chan_routed" "$work/chan_good.odb" <<'TCL'
+# The partition without its own spares, with 81 spare groups on a 9 x 9
+# grid, legalised, and fill that puts decap first into every gap.
+make_db "$no_spares" "$work/chan_good.odb" <<'TCL'
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -142,7 +169,7 @@ expect fail spare_coverage spare_group_deleted "from the nearest spare cell" \
 expect fail spare_coverage spare_input_open "spare inputs not tied: 1" \
   CHECK_DB=$work/spare_input_open.odb
 expect fail spare_coverage spare_none "no spare cells" \
-  CHECK_DB=$chan_routed
+  CHECK_DB=$no_spares
 
 # DECAP GAPS
 # Every decap cell in the row of the first one becomes fill of the same width.
@@ -244,7 +271,8 @@ expect fail clock_tree clock_nets_bare "clock network pins without parasitics" \
 
 # CLOCK SLEW
 # Copies of the partition's SDC with a clock-path slew limit above and below
-# the routed partition's largest clock slew (0.542 ns at the slow corner).
+# the routed partition's largest clock slew (0.252 ns at the slow corner in
+# signoff-clean-3).
 for limit in 1.0 0.1; do
   { cat flow/ptc_chan/func.sdc; echo "set_max_transition $limit -clock_path [get_clocks clk]"; } > "$work/func_clock_slew_$limit.sdc"
 done

@@ -1,13 +1,15 @@
 #!/bin/sh
 # flow/handoff/collect.py must refuse a partition view that the top's
-# sign-off did not read, and flow/handoff/read_back.sh must fail on a copy of
-# build/handoff/ spoilt in four ways: a truncated Liberty view, a netlist
-# short of one fill cell, a partition GDS under another top cell and an
-# abstract without antenna data. The untouched views must still pass. Run
-# from the repository root after make handoff; the work goes to
-# build/handoff_bad/.
+# sign-off did not read and a sign-off run that does not say PASS, and
+# flow/handoff/read_back.sh must fail on a copy of build/handoff/ spoilt in
+# four ways: a truncated Liberty view, a netlist short of one fill cell, a
+# partition GDS under another top cell and an abstract without antenna data.
+# The untouched views must still pass. Run from the repository root after
+# make handoff; the work goes to build/handoff_bad/. HANDOFF_SIGNOFF names
+# the folder of the sign-off runs that make handoff followed.
 set -u
 good=build/handoff
+signoff=${HANDOFF_SIGNOFF:-build/signoff}
 bad=build/handoff_bad
 test -f "$good/ptc_top/ptc_top.v" || { echo "handoff_fail: no $good, run make handoff first"; exit 1; }
 rm -rf "$bad"
@@ -18,13 +20,28 @@ misses=0
 # VIEW NOT SIGNED OFF
 sed 's|^lef = "build/ptc_chan/views/ptc_chan.lef"|lef = "build/lef_antenna/ptc_chan.lef"|' signoff/ptc_top.toml > "$bad/ptc_top.toml"
 mkdir -p "$bad/collect"
-if python3 flow/handoff/collect.py --out "$bad/collect" --top-config "$bad/ptc_top.toml" > "$bad/collect.out" 2>&1; then
+if python3 flow/handoff/collect.py --out "$bad/collect" --top-config "$bad/ptc_top.toml" --signoff "$signoff" \
+    > "$bad/collect.out" 2>&1; then
   echo "NOT AS EXPECTED: collect.py took a LEF that sign-off did not read"
   misses=$((misses + 1))
 elif grep -q "build/lef_antenna/ptc_chan.lef is not among the inputs" "$bad/collect.out"; then
   echo "as expected: $(cat "$bad/collect.out")"
 else
   echo "NOT AS EXPECTED: $(cat "$bad/collect.out")"
+  misses=$((misses + 1))
+fi
+
+# RUN NOT SIGNED OFF
+mkdir -p "$bad/signoff/ptc_chan" "$bad/signoff/ptc_top" "$bad/collect_verdict"
+cp "$signoff/ptc_chan/report.json" "$bad/signoff/ptc_chan/report.json"
+sed 's|"verdict": "PASS"|"verdict": "FAIL"|' "$signoff/ptc_top/report.json" > "$bad/signoff/ptc_top/report.json"
+if python3 flow/handoff/collect.py --out "$bad/collect_verdict" --signoff "$bad/signoff" > "$bad/collect_verdict.out" 2>&1; then
+  echo "NOT AS EXPECTED: collect.py took a sign-off run that says FAIL"
+  misses=$((misses + 1))
+elif grep -q "ptc_top/report.json says FAIL, not PASS" "$bad/collect_verdict.out"; then
+  echo "as expected: $(cat "$bad/collect_verdict.out")"
+else
+  echo "NOT AS EXPECTED: $(cat "$bad/collect_verdict.out")"
   misses=$((misses + 1))
 fi
 

@@ -12,75 +12,90 @@ stream. The specification is `doc/ptc.rst`, the ports and registers are in
 `doc/interface.rst`, the design review with its results is
 `doc/design_review.rst`, and the integration notes are `doc/integration.rst`.
 
-![The top as built in signoff-clean-2: the region with the two logs west, the four partitions (abstracts, black), the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
+![The top as built in signoff-clean-3: the region with the two logs west, the four partitions (abstracts, black), the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
 
-Both levels are signed off. `make signoff` of the build `signoff-clean-2`,
-one invocation in a fresh clone at commit `5fbda69` with an empty build
-folder, rebuilt the partition and the top from synthesis to their final GDS
-in 4 hours 10 minutes and gave
-SIGNOFF PASS for `ptc_chan` (`chan-signoff-5`, 30 checks) and for `ptc_top`
-(`top-signoff-4`, 31 checks), and every project script passed (`make signoff: PASS`).
-`signoff run --release` passes at both levels (`release-chan-2`,
-`release-top-2`), and release 1.0 is `runs/release-1.0.rst`. The partition's
-clock-tree targets of 1.8 ns insertion and 0.25 ns skew are still missed
-in the build; they are listed below and in `signoff/pending`. The
+Both levels are signed off on the build `signoff-clean-3`: one `make
+signoff` in a fresh clone at commit `afd53dd` with an empty build folder,
+which rebuilt the partition and the top from synthesis to their final GDS
+in 3 hours 30 minutes. Inside it every check of both sign-off runs and
+every project script passed except sign-off's `record`, at both levels,
+and `levels` at the top, so `make signoff` ended FAIL: the figures recorded
+in `runs/signoff.csv` were the previous clock tree's (power 42.0 against
+35.1 mW at the partition), and the top's `levels` read the partition's run,
+which had failed on its record. The record was then renewed on the same
+databases (`chan-signoff-7` and `top-signoff-6`, `signoff run --record`:
+SIGNOFF PASS with 29 and 30 checks), and `signoff run --release` passes at
+both levels on them (`release-chan-3` and `release-top-3`, 30 and 31
+checks); release 1.1 is `runs/release-1.1.rst`. A
+`make signoff` from a clean checkout of the commit with the renewed record
+has not been run to its end. The previous build, `signoff-clean-2` at
+`5fbda69`, passed `make signoff` whole with the previous tree
+(`runs/signoff-clean-2.rst`).
+
+The partition's clock tree is now built by levels and meets the
+specification's targets over its flop and SRAM clock pins: 1.390 to
+1.599 ns and 0.209 ns of skew at the slow corner on sign-off's parasitics,
+with 19,327 um2 of tree cells against 89,082 um2 for the tree builder's
+first tree. Sign-off's own skew figure reads 0.377 ns because it also
+counts the scan chains' lockup latches; that stays open (below). The
 partition's final layout is `doc/img/ptc_chan_final.png`, the top's
 congestion map at placement `doc/img/ptc_top_congestion.png`, and
-`doc/reports/` holds excerpts of this build's reports: both sign-off runs,
-the 10 worst paths of each level in each mode and corner, the project's
-checks, the global routes' usage and flat timing.
+`doc/reports/` holds excerpts of this build's reports: the sign-off runs
+inside `make signoff`, the record and release runs, the 10 worst paths of
+each level in each mode and corner, the project's checks, the global
+routes' usage and flat timing.
 
 ## Targets and results
 
 All figures are on the RTL frozen at `dac4e43` and come from one build,
-`signoff-clean-2`: one `make signoff` in a fresh clone at commit `5fbda69`
-with an empty build folder, not restarted. Later commits change only
-documents, the unit bench, the excerpt script and the trial tree stage
-under `flow/ptc_chan/trial/`, none of which `make signoff` reads. Both levels'
-final databases and the partition's views equal, byte for byte, those of
-the earlier build `signoff-clean-1` (`runs/signoff-clean-1.rst`), so the
-flow repeats exactly at its pinned thread counts. The run's sign-off runs are `chan-signoff-5` (`signoff
-run signoff/ptc_chan.toml -j 6`) and `top-signoff-4` (`signoff run
-signoff/ptc_top.toml -j 12`); `release-chan-2` and `release-top-2` are the same
-runs with `--release`. The project's own checks are the scripts and `make
-check-*` targets that `make signoff` runs on the same databases
-(`runs/signoff-clean-2.rst`). `runs/runs.csv` lists the flow runs and
-`runs/signoff.csv` holds the last recorded sign-off figures.
+`signoff-clean-3`: one `make signoff` in a fresh clone at commit `afd53dd`
+with an empty build folder, not restarted (`runs/signoff-clean-3.rst`).
+Later commits change documents, the recorded figures (`runs/signoff.csv`),
+the hand-off's verdict check and its fail demonstration; `make signoff`
+reads only the recorded figures among them. The sign-off runs inside
+`make signoff` are `chan-signoff-6` (`signoff run signoff/ptc_chan.toml -j
+6`) and `top-signoff-5` (`signoff run signoff/ptc_top.toml -j 12`); on the
+same databases `chan-signoff-7` and `top-signoff-6` are the runs with
+`--record`, and `release-chan-3` and `release-top-3` those with
+`--release`. The project's own checks are the scripts and `make check-*`
+targets that `make signoff` runs on the same databases. `runs/runs.csv`
+lists the flow runs and `runs/signoff.csv` holds the recorded sign-off
+figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-5`, `top-signoff-4` (bench) |
-| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload` | `top-signoff-4` (bench) |
-| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `function_chan`, `function_top`; coverage passes in `chan-signoff-5`, `top-signoff-4` |
-| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-5`, `top-signoff-4` |
-| size | ceiling 1.5 x the planned cells | 39,951 logic cells a partition, 20,747 at the top, 180,551 in all | `chan-signoff-5`, `top-signoff-4` (size) |
-| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.186 ns, hold +0.016 ns; `ptc_top` setup +0.126 ns, hold +0.094 ns | `chan-signoff-5`, `top-signoff-4` |
-| flat timing | both levels' netlists and parasitics | pass at both corners in both modes: worst setup +0.040 ns (slow, across a partition edge), worst hold +0.016 ns (fast, inside a partition), +0.149 ns across a partition edge | `make flat-sta` in `signoff-clean-2` |
-| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow, tree cells halved | insertion 2.335 ns, skew 0.441 ns (missed); tree cells 42,958 against 89,082 um2 | `chan-signoff-5`, `runs/chan-route-7.rst` |
-| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | port skew 0.238 / 0.120 ns, clock slew 120.1 / 59.7 ps (partition / top) | `chan-signoff-5`, `top-signoff-4` |
-| top clock groups | group means within 0.15 ns at slow | 0.116 ns, `aclk` 4.209 ns to `u_chan1` 4.094 ns; the top's `clk` flops within 0.236 ns | `make check-top-physical` (clock tree) |
-| power at the workload | reported | `ptc_chan` 42.0 mW, of which the clock network 12.57 mW; `ptc_top` 206.8 mW with the four partitions at their own run's figure | `chan-signoff-5`, `top-signoff-4` |
-| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.443%, `ptc_top` 0.687% (1.03% on the earlier grid, `top20_check`); sums at 1.25 x 1.19% (VDD) and 1.36% (VSS) | `chan-signoff-5`, `top-signoff-4` |
-| supply taps | current of each tap at the workload | 31.1 to 35.4 mA (VDD) and 16.5 to 49.8 mA (VSS) of 172.3 mA a rail, adding up to the rail current | `make check-top-physical` (taps) |
-| partition outline | die-area goal 1,943,000 um2 | 1,376.16 x 1,239.84 um, 1,706,218 um2 | `chan-signoff-5` (goals) |
-| top outline | die-area goal 8,324,000 um2, channels <= 20 um, 5:1 | 6,515.04 x 1,277.64 um, 8,323,876 um2, channels 19.68 um, aspect 5.10 | `top-signoff-4` (goals), `make check-top-physical` |
-| utilisation | 52% (partition), 54% (top) | 57.95% (partition) and 56.22% (top) by the locked definition: both denser than the target, each die within its goal | `make check-chan-physical`, `make check-top-physical` |
-| congestion | no overflow | 0 overflows at global route at both levels | `signoff-clean-2` |
-| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels with antenna data on all 274 partition pins; the kit's deck as shipped marks nothing on either final GDS (0 polygons; the top with the partitions merged in) | `chan-signoff-5`, `top-signoff-4`, `make check-*-antenna` |
-| DRC, LVS, density | clean | clean at both levels (drc with the density deck, lvs) | `chan-signoff-5`, `top-signoff-4` |
+| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-6`, `top-signoff-5` (bench) |
+| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload` | `top-signoff-5` (bench) |
+| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `function_chan`, `function_top`; coverage passes in `chan-signoff-6`, `top-signoff-5` |
+| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-6`, `top-signoff-5` |
+| size | ceiling 1.5 x the planned cells | 39,951 logic cells a partition, 20,747 at the top, 180,551 in all | `chan-signoff-6`, `top-signoff-5` (size) |
+| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.210 ns, hold +0.064 ns; `ptc_top` setup +0.304 ns, hold +0.068 ns | `chan-signoff-6`, `top-signoff-5` |
+| flat timing | both levels' netlists and parasitics | pass at both corners in both modes: worst setup +0.163 ns (slow, across a partition edge), worst hold +0.068 ns (fast), +0.228 ns across a partition edge | `make flat-sta` in `signoff-clean-3` |
+| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow, tree cells halved | over the 4,390 flop and SRAM clock pins 1.390 to 1.599 ns, skew 0.209 ns (slow), 0.127 ns (fast); tree cells 19,327 against 89,082 um2; sign-off's `clock_skew_ns`, which counts the 12 lockup latches too, 0.377 ns (open) | `make check-chan-physical` (clock tree) on `chan-signoff-6`'s parasitics |
+| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | port skew 0.085 / 0.091 ns, clock slew 104.4 / 63.6 ps (partition / top) | `chan-signoff-6`, `top-signoff-5` |
+| top clock groups | group means within 0.15 ns at slow | 0.081 ns, `u_chan3` 3.740 ns to `u_chan1` 3.821 ns; the top's `clk` flops within 0.263 ns | `make check-top-physical` (clock tree) |
+| power at the workload | reported | `ptc_chan` 35.1 mW, of which the clock network 5.74 mW (42.0 and 12.57 mW with the previous tree); `ptc_top` 178.7 mW with the four partitions at their own run's figure | `chan-signoff-6`, `top-signoff-5` |
+| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.411% (VDD), 0.356% (VSS); `ptc_top` 0.509% (VDD), 0.679% (VSS); sums at 1.25 x 1.15% (VDD) and 1.29% (VSS) | `chan-signoff-6`, `top-signoff-5` |
+| supply taps | current of each tap at the workload | 29.5 to 30.8 mA (VDD) and 13.8 to 46.3 mA (VSS) of 148.9 mA a rail, adding up to the rail current | `make check-top-physical` (taps) |
+| partition outline | die-area goal 1,943,000 um2 | 1,376.16 x 1,239.84 um, 1,706,218 um2 | `chan-signoff-6` (goals) |
+| top outline | die-area goal 8,324,000 um2, channels <= 20 um, 5:1 | 6,515.04 x 1,277.64 um, 8,323,876 um2, channels 19.68 um, aspect 5.10 | `top-signoff-5` (goals), `make check-top-physical` |
+| utilisation | 52% (partition), 54% (top) | 56.03% (partition) and 56.08% (top) by the locked definition: both denser than the target, each die within its goal | `make check-chan-physical`, `make check-top-physical` |
+| congestion | no overflow | 0 overflows at global route at both levels | `signoff-clean-3` (`doc/reports/congestion.txt`) |
+| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels with antenna data on all 274 partition pins; the kit's deck as shipped marks nothing on either final GDS (0 polygons; the top with the partitions merged in) | `chan-signoff-6`, `top-signoff-5`, `make check-*-antenna` |
+| DRC, LVS, density | clean | clean at both levels (drc with the density deck, lvs) | `chan-signoff-6`, `top-signoff-5` |
 | TM2.bR | 5 um between wide TopMetal2 lines | pass at both levels | `make check-*-tm2` |
 | four-state reset | no control output unknown after reset | `ptc_chan` 14 and `ptc_top` 31 control outputs known after reset | `make check-*-xprop` |
 | scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops; `ptc_top` 14 chains, 1,638 or 1,642 flops through the partitions and 100 on `aclk`; flush passes on both final netlists | `tests/scan/flush.sh` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels (30 and 31 checks), and with `--release` | `chan-signoff-5`, `top-signoff-4`, `release-chan-2`, `release-top-2` |
+| sign-off | SIGNOFF PASS at both levels | inside `make signoff` FAIL on `record` (both levels) and `levels` (top) only; on the same databases SIGNOFF PASS with the renewed record (29 and 30 checks) and with `--release` | `chan-signoff-6`, `top-signoff-5`; `chan-signoff-7`, `top-signoff-6`, `release-chan-3`, `release-top-3` |
 
 ## Status
 
 Closed:
 
 - Specification (`doc/ptc.rst`) with the top's floorplan, power grid, beam
-  port buffers, the partition's clock-tree plan and its clock balance round
-  as built; interface (`doc/interface.rst`); integration notes
-  (`doc/integration.rst`) with this build's figures; one review table
+  port buffers, the partition's clock tree built by levels and its clock
+  balance round as built; interface (`doc/interface.rst`); integration
+  notes (`doc/integration.rst`) with this build's figures; one review table
   (`doc/design_review.rst`) with F1 to F11 and P1 to P11 and their latest
   results.
 - RTL frozen at `dac4e43`; no test of this build called for an RTL change.
@@ -88,59 +103,66 @@ Closed:
   sign-off runs and in `function_chan` and `function_top`. The three
   surviving mutants can't be reached within the specification's limits
   (rows M1 to M3 of the review table).
-- The partition (`chan-route-7` in `signoff-clean-2`): a clock tree to a
-  plan, a buffer at every input pin, three ECO rounds and a clock balance
-  round that route only the nets they change, antenna data on all 274 pins
-  of its abstract, SIGNOFF PASS with 30 checks, and every own check passing.
+- The partition (`signoff-clean-3`): a clock tree built by levels to the
+  specification's plan, with no tree builder, then resized on the routed
+  parasitics by the clock balance round (`runs/chan-trunk-trial.rst`); the
+  tree's insertion and skew targets met over its flop and SRAM clock pins,
+  tree cells and clock power at 22% and 31% of the first tree's; a buffer
+  at every input pin, three ECO rounds that route only the nets they
+  change, antenna data on all 274 pins of its abstract, SIGNOFF PASS with
+  the renewed record, and every own check passing, the clock check now
+  bounded by the targets.
 - The top at its die-area goal (8,323,876 um2, no routing lane, 18.90 um
   strips, 19.68 um channels), supply taps that the chip reaches from the
   north edge on TopMetal2, beam port buffers beside their drivers, antenna
   repair at global route and after routing, two ECO rounds that balance the
-  clock groups and the gates' chains on the routed parasitics, SIGNOFF PASS
-  with 31 checks.
-- `make signoff` in one invocation from an empty build folder, 4 hours 10 minutes,
-  with the partition's scripts beside the top's flow and sign-off
-  (`runs/signoff-clean-2.rst`).
+  clock groups and the gates' chains on the routed parasitics (0.081 ns
+  between the group means), SIGNOFF PASS with the renewed record.
+- `make signoff` in one invocation from an empty build folder, 3 hours
+  30 minutes, with the partition's scripts beside the top's flow and
+  sign-off (`runs/signoff-clean-3.rst`); it fails when a check fails, as it
+  did here on the stale record.
 - Review row P9: the complex multiplier's unit bench changes the correction
   at every offset around the FIR output (`make unit-test`).
-- `make handoff` on this build (each view read back with OpenSTA, OpenROAD and KLayout).
+- `make handoff` on this build, following the release runs
+  (`make handoff HANDOFF_SIGNOFF=build/signoff-release`); it now refuses a
+  sign-off run that does not say PASS.
 - The project's own checks, each seen to fail on a bad input: four-state
   reset check (`tests/xprop/xprop_fail.sh`), TM2.bR
   (`tests/flow/tm2_spacing_fail.sh`), the kit's antenna deck
   (`tests/flow/antenna_deck_fail.sh`), the abstract's antenna data
-  (`tests/flow/lef_antenna.sh`), the hand-off read-back
+  (`tests/flow/lef_antenna.sh`), the hand-off's inputs, verdict and read-back
   (`tests/flow/handoff_fail.sh`), the supply taps' currents
   (`tests/flow/tap_currents_fail.sh`), utilisation, spare coverage, decap in
-  gaps, floorplan widths and the clock trees (`tests/flow/checks_fail.sh`),
-  the supply taps at the floorplan (`tests/flow/supply_taps_fail.sh`), scan
+  gaps, floorplan widths and the clock trees, with the new insertion bound
+  (`tests/flow/checks_fail.sh`; the clock check also fails the previous
+  build's tree, 0.463 ns and 2.665 ns, `runs/signoff-clean-3.rst`), the
+  supply taps at the floorplan (`tests/flow/supply_taps_fail.sh`), scan
   flush (`tests/scan/break_chain.sh`), flat timing
   (`tests/flow/flat_sta_fail.sh`) and the complex multiplier's unit bench
   (`tests/unit/cmul_fail.sh`).
 
 Open, each with its reason:
 
-- The partition's clock-tree targets are missed: insertion
-  2.335 ns and skew 0.441 ns at the slow corner (sign-off)
-  against 1.8 and 0.25 ns. About 0.85 ns of the mean is the tree builder's
-  eight-buffer delay chain at the head of the ungated tree, which balances
-  it against the gated branches, and the kit's only test-enable clock gate
-  (`sg13g2_slgcp_1`) adds its own delay (`runs/chan-route-7.rst`). The
-  tree's cell area and its clock power fell by 52% and 33%, and the
-  project's clock check passes against its 0.5 ns bound. A tree built by
-  levels (`flow/ptc_chan/trial/`, `runs/chan-trunk-trial.rst`) meets all
-  three targets on its routed, extracted database after a round that
-  resizes four tree buffers: insertion 1.390 to 1.599 ns, skew 0.209 ns,
-  19,327 um2 of tree cells, and after the build's first ECO round on it
-  setup +0.210 ns and hold +0.051 ns at the flow's scaling. It is not in
-  the build yet: it needs the remaining ECO rounds, a sign-off run at the
-  partition, the top rebuilt on the partition's new views and a new `make
-  signoff` (about 4.5 hours).
+- `make signoff` has not passed whole at the landing commit. In
+  `signoff-clean-3` it failed only on sign-off's `record` (figures recorded
+  for the previous tree) and, at the top, `levels` (the partition's run
+  had failed on its record); the record was renewed on the same databases
+  afterwards. A second clean build at the commit with the renewed record
+  (about 3.5 hours) did not fit before this landing.
+- Sign-off's `clock_skew_ns` at the partition reads 0.377 ns at the slow
+  corner against the target of 0.25 ns (`signoff/pending`,
+  `chan_clock_tree`). It counts the 12 lockup latches at the edge that
+  opens them; the latch at the end of chain 1, alone on its leaf near its
+  port, arrives at 1.146 ns, the others at 1.309 to 1.382 ns, against
+  1.323 to 1.523 ns for the flops. The clock balance round counts
+  edge-triggered pins only.
 - The top's hold repair at global route keeps its extra uncertainty (0.20 ns
   at the partitions' and SRAMs' clock pins, 0.30 ns from `clk` to `aclk`),
   since the differences between the clock groups' estimates there are wrong
-  by up to 0.26 ns against the routed extraction. The ECO rounds repair hold on the
-  routed parasitics without it.
-- The partition is denser than its target: 57.95% by the locked definition
+  by up to 0.26 ns against the routed extraction (`signoff-clean-2`). The
+  ECO rounds repair hold on the routed parasitics without it.
+- The partition is denser than its target: 56.03% by the locked definition
   against 52%, within its die-area goal.
 - Size: 39,951 logic cells a partition and 20,747 at the top
   against the first estimates of 16,000 and 12,500; `LO_W` = 12 is the
@@ -173,7 +195,9 @@ partition's; the partition's scripts run beside it.
 writes the chip integrator's views of both levels into `build/handoff/`
 (GDS, the netlist that LVS compared, LEF with antenna data, Liberty at three
 corners, SPEF, SDC by mode, and a manifest) and reads each back. It refuses
-to run unless both levels' final databases are the ones sign-off passed.
+to run unless both levels' final databases are the ones that the sign-off
+runs in `build/signoff/` (or `HANDOFF_SIGNOFF`) judged, and unless both runs
+say SIGNOFF PASS.
 
 Other targets:
 
