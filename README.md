@@ -39,7 +39,8 @@ with 19,327 um2 of tree cells against 89,082 um2 for the tree builder's
 first tree. Sign-off's own skew figure reads 0.377 ns because it also
 counts the scan chains' lockup latches; that stays open (below). The
 partition's final layout is `doc/img/ptc_chan_final.png`, the top's
-congestion map at placement `doc/img/ptc_top_congestion.png`, and
+congestion map from a trial global route of its placed database
+`doc/img/ptc_top_congestion.png` (no overflow on any layer), and
 `doc/reports/` holds excerpts of this build's reports: the sign-off runs
 inside `make signoff`, the record and release runs, the 10 worst paths of
 each level in each mode and corner, the project's checks, the global
