@@ -217,6 +217,21 @@ and the latches at 1.146 ns (``scan_chain1_lockup_end``) and 1.309 to
 balance counts edge-triggered pins only, so nothing moved it. Listed as
 ``chan_clock_tree`` in ``signoff/pending``.
 
+A copy of the project's clock check that printed both arrivals at the
+latches' ``GATE_N`` pins (the final database with ``chan-signoff-6``'s slow
+parasitics; run ``chan-latch-probe``) shows that the lone latch is early at
+both edges. At the rising edge, which the check uses for the flops, it
+reads 1.326 ns against 1.390 to 1.599 ns for the flops, and the other 11
+latches 1.466 to 1.539 ns; at the falling edge, less half a period, it
+reads 1.204 ns and the others 1.375 to 1.451 ns. Counted at either edge,
+that one latch alone would take the skew past 0.25 ns.
+
+.. code-block:: text
+
+   latch scan_chain1_lockup_end/GATE_N rise 1.326 fall 5.456
+   latch scan_chain11_lockup_end/GATE_N rise 1.467 fall 5.627
+   latch scan_chain6_lockup_end/GATE_N rise 1.539 fall 5.703
+
 The project's clock check, with the new insertion bound, fails where it
 should: on this build's ``5_6_clock_balance`` tree with a bound of 1.0 ns,
 and on ``signoff-clean-2``'s final partition with sign-off's parasitics:
