@@ -232,6 +232,28 @@ that one latch alone would take the skew past 0.25 ns.
    latch scan_chain11_lockup_end/GATE_N rise 1.467 fall 5.627
    latch scan_chain6_lockup_end/GATE_N rise 1.539 fall 5.703
 
+Run ``chan-latch-trial`` counted the latches' ``GATE_N`` pins (rising
+edge) with the flops in the tree's balance procedures (``trunk_subtrees``
+and ``trunk_arrivals`` in a trial copy of ``flow/ptc_chan/clock_trunk.tcl``,
+not committed), on this build's databases at 2 threads. The tree stage
+built the same tree: its join step, which moves the loads of a one- or
+two-load buffer that comes more than 0.1 ns early, left the latch on
+``clknet_leaf_842``. The clock balance round on ``5_5_eco.odb`` then took
+the latch as the early end and stopped at 0.273 ns, since no size of any
+buffer above it narrowed the spread further:
+
+.. code-block:: text
+
+   trunk balance: step 0, insertion 1.321 to 1.636 ns, mean 1.515 ns, skew 0.315 ns
+   trunk balance: clkbuf_level3_19 sg13g2_buf_4 to sg13g2_buf_8 (level 3, 4 loads), predicted 1.321 to 1.631 ns, skew 0.309 ns
+   trunk balance: clkbuf_level3_11 sg13g2_buf_4 to sg13g2_buf_8 (level 3, 2 loads), predicted 1.321 to 1.598 ns, skew 0.277 ns
+   trunk balance: clkbuf_level2_17 sg13g2_buf_8 to sg13g2_buf_2 (level 2, 2 loads), predicted 1.326 to 1.598 ns, skew 0.273 ns
+   trunk balance: no size narrows the spread further
+
+So resizing cannot bring that latch in; it needs a structural change, such
+as joining a leaf that serves only a lockup latch to the nearest leaf with
+room, in the tree stage or in the balance round. That is not done.
+
 The project's clock check, with the new insertion bound, fails where it
 should: on this build's ``5_6_clock_balance`` tree with a bound of 1.0 ns,
 and on ``signoff-clean-2``'s final partition with sign-off's parasitics:
