@@ -250,9 +250,25 @@ buffer above it narrowed the spread further:
    trunk balance: clkbuf_level2_17 sg13g2_buf_8 to sg13g2_buf_2 (level 2, 2 loads), predicted 1.326 to 1.598 ns, skew 0.273 ns
    trunk balance: no size narrows the spread further
 
-So resizing cannot bring that latch in; it needs a structural change, such
-as joining a leaf that serves only a lockup latch to the nearest leaf with
-room, in the tree stage or in the balance round. That is not done.
+So resizing cannot bring that latch in; it needs a structural change.
+
+Run ``chan-latch-join`` tried one in a trial copy of the clock balance
+round (not committed), on the same ``5_5_eco.odb`` at 2 threads: before
+the size search, every leaf whose only loads are lockup latches gave them
+to the nearest leaf within 400 um that has room and drives a flop, and the
+emptied buffers went. It moved the 6 latches of two such leaves
+(``clkbuf_leaf_111`` with chains 7 to 11, 17 to 46 um away, and
+``clkbuf_leaf_842`` with chain 1, 29.8 um away) and removed four buffers
+(``clkbuf_leaf_111``, ``clkbuf_level1_18``, ``clkbuf_leaf_842``,
+``clkbuf_level1_142``, ``clkbuf_level2_77``). The size search then made
+the same four changes as the build and predicted 1.390 to 1.598 ns for the
+flops. Its hold repair stopped on ``EST-0104`` (inconsistent parasitics
+state), since the moved pins had no parasitics in the routed SPEF, and the
+session aborted in the detailed router at 80% of its first pass, with no
+message. The latches' arrivals after the change were therefore not
+measured. A version for the build would make the move in the tree stage,
+before any routing, or in a session of its own before the round's
+parasitics are extracted.
 
 The project's clock check, with the new insertion bound, fails where it
 should: on this build's ``5_6_clock_balance`` tree with a bound of 1.0 ns,
