@@ -258,7 +258,7 @@ the size search, every leaf whose only loads are lockup latches gave them
 to the nearest leaf within 400 um that has room and drives a flop, and the
 emptied buffers went. It moved the 6 latches of two such leaves
 (``clkbuf_leaf_111`` with chains 7 to 11, 17 to 46 um away, and
-``clkbuf_leaf_842`` with chain 1, 29.8 um away) and removed four buffers
+``clkbuf_leaf_842`` with chain 1, 29.8 um away) and removed five buffers
 (``clkbuf_leaf_111``, ``clkbuf_level1_18``, ``clkbuf_leaf_842``,
 ``clkbuf_level1_142``, ``clkbuf_level2_77``). The size search then made
 the same four changes as the build and predicted 1.390 to 1.598 ns for the
