@@ -319,8 +319,11 @@ the same run on ``signoff/ptc_chan.toml``.
        with the new partition tree: FAIL on sign-off's ``record`` at both
        levels (figures recorded for the previous tree) and ``levels`` at the
        top, every other check and every project script passing; the record
-       was renewed on the same databases (``runs/signoff-clean-3.rst``),
-       and a passing ``make signoff`` at the renewed record is open. The
+       was renewed on the same databases (``runs/signoff-clean-3.rst``).
+       ``make signoff`` of ``signoff-clean-4`` at ``3c917af``: PASS in one
+       invocation, with SIGNOFF PASS at both levels (``chan-signoff-8``,
+       ``top-signoff-7``) and every project script passing, on databases
+       equal to ``signoff-clean-3``'s (``runs/signoff-clean-4.rst``). The
        four-state check passes on both final netlists and fails on a copy
        with an unreset ``s_axi_bvalid`` flop (``tests/xprop/xprop_fail.sh``).
    * - F7

@@ -15,7 +15,8 @@ Every figure in these notes comes from the databases of the build
 ``dac4e43``) and its sign-off runs ``chan-signoff-6`` and ``top-signoff-5``
 (inside ``make signoff``; on the same databases ``chan-signoff-7`` and
 ``top-signoff-6`` give SIGNOFF PASS with the renewed record), unless a run or
-database is named beside it.
+database is named beside it. The build ``signoff-clean-4`` rebuilt the same
+databases byte for byte and passed ``make signoff`` whole.
 
 Outline and pins
 ----------------

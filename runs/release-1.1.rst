@@ -25,9 +25,13 @@ databases, with the renewed record:
 integrator's views of both levels from these databases, following the
 release runs, and read each back in 87 s, each view read back with OpenSTA, OpenROAD and KLayout; its manifest names the release runs' reports.
 
-The block is signed off by the release runs on this build's databases. A
-``make signoff`` that passes whole at the release's commit has not been run
-to its end; see "Open at release".
+``make signoff`` at the release's commit ``3c917af`` then passed whole in
+a fresh clone with an empty build folder (``signoff-clean-4``, 3 hours 9 minutes,
+``runs/signoff-clean-4.rst``): SIGNOFF PASS for ``ptc_chan``
+(``chan-signoff-8``, 30 checks) and ``ptc_top`` (``top-signoff-7``, 31
+checks) and every project script passing, on final databases equal byte for
+byte to those of ``signoff-clean-3`` and GDS that match them shape for
+shape. The block is signed off.
 
 Duration
 --------
@@ -196,9 +200,6 @@ Targets and results
 Open at release
 ---------------
 
-- ``make signoff`` has not passed whole at the release's commit; in
-  ``signoff-clean-3`` it failed only on the stale record and on ``levels``
-  at the top, as above.
 - Sign-off's ``clock_skew_ns`` at the partition reads 0.377 ns at the slow
   corner against the target of 0.25 ns, since it counts the 12 lockup
   latches; over the flop and SRAM clock pins the tree reads 0.209 ns

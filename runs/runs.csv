@@ -57,3 +57,5 @@ signoff-clean-3,ptc_top,dac4e43,final (one make signoff from an empty build fold
 chan-latch-probe,ptc_chan,dac4e43,final (signoff-clean-3; a copy of flow/checks/clock_tree.tcl that prints the lockup latches' rise and fall arrivals on chan-signoff-6's slow parasitics),,,,,,,chain 1's lockup latch alone on its leaf: 1.326 ns rising and 1.204 ns falling (less half a period) against 1.390 to 1.599 ns for the flops; the other 11 latches 1.466 to 1.539 ns rising
 chan-latch-trial,ptc_chan,dac4e43,4_1_cts and 5_6_clock_balance (2 threads; trial copy of clock_trunk.tcl that counts the lockup latches with the flops; on signoff-clean-3's databases),,,,,,,the tree stage's join left chain 1's latch alone on its leaf; the balance round stopped at 0.273 ns with the latch as the early end: resizing cannot bring it in; not adopted
 chan-latch-join,ptc_chan,dac4e43,5_6_clock_balance (2 threads; trial copy that joins leaves serving only lockup latches to the nearest flop leaf; on signoff-clean-3's 5_5_eco),,,,,,,6 latches moved and 5 tree buffers removed; sizes as in the build; hold repair stopped on EST-0104 and the session aborted in the detailed router; latch arrivals not measured; not adopted
+signoff-clean-4,ptc_chan,dac4e43,final (one make signoff from an empty build folder at 3c917af; chan-signoff-8),+0.210 (sign-off),0.000,+0.064,0,0 (drc),732295 (cell area),databases equal signoff-clean-3's byte for byte; SIGNOFF PASS 30 checks with the renewed record
+signoff-clean-4,ptc_top,dac4e43,final (one make signoff from an empty build folder at 3c917af; top-signoff-7),+0.304 (sign-off),0.000,+0.068,0,0 (drc),541812 (cell area),databases equal signoff-clean-3's byte for byte; SIGNOFF PASS 31 checks; make signoff: PASS in one invocation (3 h 9 min)

@@ -91,8 +91,8 @@ partition's own spares first, and every case is as expected, the clock
 check's new insertion bound among them. A further ``make signoff`` from a clean checkout at the
 commit with the renewed record would pass ``record`` and ``levels`` if the
 flow repeats its databases, as ``signoff-clean-2`` repeated
-``signoff-clean-1``'s byte for byte; it was started (``signoff-clean-4``)
-but had not ended when these results landed.
+``signoff-clean-1``'s byte for byte. ``signoff-clean-4`` did so and passed
+(``runs/signoff-clean-4.rst``).
 
 Stage times
 -----------
@@ -302,7 +302,8 @@ figure, is 178.7 mW against 206.8 mW.
 What was not done
 -----------------
 
-- ``make signoff`` did not pass whole at ``afd53dd``; see above.
+- ``make signoff`` did not pass whole at ``afd53dd``; see above. It passed
+  at ``3c917af`` in ``signoff-clean-4``.
 - The second and third ECO rounds of the partition changed nothing and
   were kept.
 - The clock balance round does not count the lockup latches.

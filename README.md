@@ -14,23 +14,23 @@ stream. The specification is `doc/ptc.rst`, the ports and registers are in
 
 ![The top as built in signoff-clean-3: the region with the two logs west, the four partitions (abstracts, black), the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
 
-Both levels are signed off on the build `signoff-clean-3`: one `make
-signoff` in a fresh clone at commit `afd53dd` with an empty build folder,
-which rebuilt the partition and the top from synthesis to their final GDS
-in 3 hours 30 minutes. Inside it every check of both sign-off runs and
-every project script passed except sign-off's `record`, at both levels,
-and `levels` at the top, so `make signoff` ended FAIL: the figures recorded
-in `runs/signoff.csv` were the previous clock tree's (power 42.0 against
-35.1 mW at the partition), and the top's `levels` read the partition's run,
-which had failed on its record. The record was then renewed on the same
-databases (`chan-signoff-7` and `top-signoff-6`, `signoff run --record`:
-SIGNOFF PASS with 29 and 30 checks), and `signoff run --release` passes at
-both levels on them (`release-chan-3` and `release-top-3`, 30 and 31
-checks); release 1.1 is `runs/release-1.1.rst`. A
-`make signoff` from a clean checkout of the commit with the renewed record
-has not been run to its end. The previous build, `signoff-clean-2` at
-`5fbda69`, passed `make signoff` whole with the previous tree
-(`runs/signoff-clean-2.rst`).
+Both levels are signed off. `make signoff` of the build `signoff-clean-4`,
+one invocation in a fresh clone at commit `3c917af` with an empty build
+folder, rebuilt the partition and the top from synthesis to their final GDS
+in 3 hours 9 minutes and passed whole: SIGNOFF PASS for `ptc_chan` (`chan-signoff-8`,
+30 checks) and for `ptc_top` (`top-signoff-7`, 31 checks), and every
+project script passed (`make signoff: PASS`, `runs/signoff-clean-4.rst`).
+Its final databases equal, byte for byte, those of `signoff-clean-3`
+(`runs/signoff-clean-3.rst`), the first build with the new partition tree,
+at `afd53dd`, and its GDS match them shape for shape, so the figures below,
+taken from `signoff-clean-3`, are this build's too. In `signoff-clean-3`
+`make signoff` had failed only on sign-off's `record` at both levels and
+`levels` at the top, since `runs/signoff.csv` still held the previous
+tree's figures (power 42.0 against 35.1 mW at the partition); commit
+`3c917af` renewed them from `signoff run --record` on its databases
+(`chan-signoff-7`, `top-signoff-6`). `signoff run --release` passes at both
+levels on the same databases (`release-chan-3` and `release-top-3`, 30 and
+31 checks); release 1.1 is `runs/release-1.1.rst`.
 
 The partition's clock tree is now built by levels and meets the
 specification's targets over its flop and SRAM clock pins: 1.390 to
@@ -51,6 +51,8 @@ routes' usage and flat timing.
 All figures are on the RTL frozen at `dac4e43` and come from one build,
 `signoff-clean-3`: one `make signoff` in a fresh clone at commit `afd53dd`
 with an empty build folder, not restarted (`runs/signoff-clean-3.rst`).
+`signoff-clean-4` at `3c917af` rebuilt the same databases byte for byte and
+passed `make signoff` whole (`runs/signoff-clean-4.rst`).
 Later commits change documents, the recorded figures (`runs/signoff.csv`),
 the hand-off's verdict check and its fail demonstration; `make signoff`
 reads only the recorded figures among them. The sign-off runs inside
@@ -87,7 +89,7 @@ figures.
 | TM2.bR | 5 um between wide TopMetal2 lines | pass at both levels | `make check-*-tm2` |
 | four-state reset | no control output unknown after reset | `ptc_chan` 14 and `ptc_top` 31 control outputs known after reset | `make check-*-xprop` |
 | scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops; `ptc_top` 14 chains, 1,638 or 1,642 flops through the partitions and 100 on `aclk`; flush passes on both final netlists | `tests/scan/flush.sh` |
-| sign-off | SIGNOFF PASS at both levels | inside `make signoff` FAIL on `record` (both levels) and `levels` (top) only; on the same databases SIGNOFF PASS with the renewed record (29 and 30 checks) and with `--release` | `chan-signoff-6`, `top-signoff-5`; `chan-signoff-7`, `top-signoff-6`, `release-chan-3`, `release-top-3` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels inside `make signoff` (30 and 31 checks), and with `--release`; in `signoff-clean-3`, before the record was renewed, FAIL on `record` (both levels) and `levels` (top) only | `chan-signoff-8`, `top-signoff-7` (`signoff-clean-4`); `release-chan-3`, `release-top-3`; `chan-signoff-6`, `top-signoff-5` |
 
 ## Status
 
@@ -119,15 +121,16 @@ Closed:
   repair at global route and after routing, two ECO rounds that balance the
   clock groups and the gates' chains on the routed parasitics (0.081 ns
   between the group means), SIGNOFF PASS with the renewed record.
-- `make signoff` in one invocation from an empty build folder, 3 hours
-  30 minutes, with the partition's scripts beside the top's flow and
-  sign-off (`runs/signoff-clean-3.rst`); it fails when a check fails, as it
-  did here on the stale record.
+- `make signoff` in one invocation from an empty build folder, passing
+  whole in `signoff-clean-4` (3 hours 9 minutes) with the partition's scripts beside
+  the top's flow and sign-off (`runs/signoff-clean-4.rst`); it fails when a
+  check fails, as it did in `signoff-clean-3` on the stale record.
 - Review row P9: the complex multiplier's unit bench changes the correction
   at every offset around the FIR output (`make unit-test`).
-- `make handoff` on this build, following the release runs
-  (`make handoff HANDOFF_SIGNOFF=build/signoff-release`); it now refuses a
-  sign-off run that does not say PASS.
+- `make handoff` on `signoff-clean-4` (67 s, each view read back) and on `signoff-clean-3`
+  following its release runs (`make handoff
+  HANDOFF_SIGNOFF=build/signoff-release`); it now refuses a sign-off run
+  that does not say PASS.
 - The project's own checks, each seen to fail on a bad input: four-state
   reset check (`tests/xprop/xprop_fail.sh`), TM2.bR
   (`tests/flow/tm2_spacing_fail.sh`), the kit's antenna deck
@@ -145,12 +148,6 @@ Closed:
 
 Open, each with its reason:
 
-- `make signoff` has not passed whole at the landing commit. In
-  `signoff-clean-3` it failed only on sign-off's `record` (figures recorded
-  for the previous tree) and, at the top, `levels` (the partition's run
-  had failed on its record); the record was renewed on the same databases
-  afterwards. A second clean build at the commit with the renewed record
-  (about 3.5 hours) did not fit before this landing.
 - Sign-off's `clock_skew_ns` at the partition reads 0.377 ns at the slow
   corner against the target of 0.25 ns (`signoff/pending`,
   `chan_clock_tree`). It counts the 12 lockup latches at the edge that
