@@ -17,9 +17,10 @@ stream. The specification is `doc/ptc.rst`, the ports and registers are in
 Both levels are signed off. `make signoff` of the build `signoff-clean-4`,
 one invocation in a fresh clone at commit `3c917af` with an empty build
 folder, rebuilt the partition and the top from synthesis to their final GDS
-in 3 hours 9 minutes and passed whole: SIGNOFF PASS for `ptc_chan` (`chan-signoff-8`,
-30 checks) and for `ptc_top` (`top-signoff-7`, 31 checks), and every
-project script passed (`make signoff: PASS`, `runs/signoff-clean-4.rst`).
+in 3 hours 9 minutes and passed whole: SIGNOFF PASS for `ptc_chan`
+(`chan-signoff-8`, 30 checks) and for `ptc_top` (`top-signoff-7`, 31
+checks), and every project script passed (`make signoff: PASS`,
+`runs/signoff-clean-4.rst`).
 Its final databases equal, byte for byte, those of `signoff-clean-3`
 (`runs/signoff-clean-3.rst`), the first build with the new partition tree,
 at `afd53dd`, and its GDS match them shape for shape, so the figures below,
@@ -122,13 +123,14 @@ Closed:
   clock groups and the gates' chains on the routed parasitics (0.081 ns
   between the group means), SIGNOFF PASS with the renewed record.
 - `make signoff` in one invocation from an empty build folder, passing
-  whole in `signoff-clean-4` (3 hours 9 minutes) with the partition's scripts beside
-  the top's flow and sign-off (`runs/signoff-clean-4.rst`); it fails when a
-  check fails, as it did in `signoff-clean-3` on the stale record.
+  whole in `signoff-clean-4` (3 hours 9 minutes) with the partition's
+  scripts beside the top's flow and sign-off (`runs/signoff-clean-4.rst`);
+  it fails when a check fails, as it did in `signoff-clean-3` on the stale
+  record.
 - Review row P9: the complex multiplier's unit bench changes the correction
   at every offset around the FIR output (`make unit-test`).
-- `make handoff` on `signoff-clean-4` (67 s, each view read back) and on `signoff-clean-3`
-  following its release runs (`make handoff
+- `make handoff` on `signoff-clean-4` (67 s, each view read back) and on
+  `signoff-clean-3` following its release runs (`make handoff
   HANDOFF_SIGNOFF=build/signoff-release`); it now refuses a sign-off run
   that does not say PASS.
 - The project's own checks, each seen to fail on a bad input: four-state
@@ -154,7 +156,10 @@ Open, each with its reason:
   opens them; the latch at the end of chain 1, alone on its leaf near its
   port, arrives at 1.146 ns, the others at 1.309 to 1.382 ns, against
   1.323 to 1.523 ns for the flops. The clock balance round counts
-  edge-triggered pins only.
+  edge-triggered pins only, and two trials showed that no buffer size
+  brings that latch in and that moving it to a flop leaf belongs before
+  routing (`chan-latch-trial`, `chan-latch-join`,
+  `runs/signoff-clean-3.rst`).
 - The top's hold repair at global route keeps its extra uncertainty (0.20 ns
   at the partitions' and SRAMs' clock pins, 0.30 ns from `clk` to `aclk`),
   since the differences between the clock groups' estimates there are wrong
