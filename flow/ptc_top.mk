@@ -103,7 +103,7 @@ export TOP_PLACED
 
 $(eval $(call top_stage,2_1_floorplan,$(TOP_RESULTS)/1_synth.v,$(TOP_VIEW_FILES)))
 $(eval $(call top_stage,2_2_scan_replace,$(TOP_RESULTS)/2_1_floorplan.odb))
-$(eval $(call top_stage,2_3_pdn,$(TOP_RESULTS)/2_2_scan_replace.odb))
+$(eval $(call top_stage,2_3_pdn,$(TOP_RESULTS)/2_2_scan_replace.odb,flow/common/tm2_bus.tcl))
 $(eval $(call top_stage,3_1_global_place,$(TOP_RESULTS)/2_3_pdn.odb))
 $(TOP_BUILD)/stamps/3_1b_scan_stitch.sha: private TOP_FOREIGN = $(wildcard build/ptc_chan/3_1b_scan_stitch.chains)
 $(eval $(call top_stage,3_1b_scan_stitch,$(TOP_RESULTS)/3_1_global_place.odb,flow/common/scan_stitch.tcl))

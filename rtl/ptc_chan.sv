@@ -69,6 +69,7 @@ module ptc_chan
   logic               smp_first;
   logic               smp_dump;
   logic               smp_restart;
+  logic               restart;
 
   ptc_lo_seq u_lo_seq (
     .clk         (clk),
@@ -88,6 +89,7 @@ module ptc_chan
     .ctl_run_q   (ctl_run_q),
     .run_active  (run_active),
     .l_act       (l_act),
+    .restart     (restart),
     .smp_first   (smp_first),
     .smp_dump    (smp_dump),
     .smp_restart (smp_restart)
@@ -300,7 +302,7 @@ module ptc_chan
     .pilot_avg     (pilot_avg),
     .drop_count    (drop_count),
     .dump_pulse    (dump_pulse),
-    .epoch         (epoch),
+    .restart       (restart),
     .update_count  (update_count),
     .tbl_en        (tbl_en),
     .tbl_we        (tbl_we),

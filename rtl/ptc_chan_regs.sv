@@ -25,7 +25,7 @@ module ptc_chan_regs
   input  logic [2:0]          drop_count,
   // pilot dumps for the latency measurement
   input  logic                dump_pulse,
-  input  logic                epoch,
+  input  logic                restart,
   input  logic [7:0]          update_count,
   // LO table access
   output logic                tbl_en,
@@ -362,7 +362,12 @@ module ptc_chan_regs
   // LATENCY MEASUREMENT
   // since_dump counts from 1 in the cycle after a dump. A dump loaded at the
   // edge before the apply edge counts as the newest; one loaded at the apply
-  // edge is seen only by later corrections.
+  // edge is seen only by later corrections. A correction counts only when its
+  // seq is an update made since the restart and not yet covered, that is
+  // (seq - oldest) <= (newest - oldest) modulo 256 with such an update made;
+  // one computed from pilots of before the restart then leaves covered and
+  // CORR_LAT_MAX alone. The restart edge clears the state and drops the
+  // measurements of corrections applied at it or before it.
   logic [15:0] since_dump;
   logic [7:0]  newest;
   logic        have_newest;
@@ -370,7 +375,9 @@ module ptc_chan_regs
   logic        have_covered;
   logic [7:0]  beat_seq;
   logic [7:0]  seq_step;
-  logic        seq_newer;
+  logic [7:0]  seq_span;
+  logic        uncovered;
+  logic        seq_new;
   logic [7:0]  oldest;
   logic [15:0] since_apply;
   logic [7:0]  newest_now;
@@ -384,13 +391,15 @@ module ptc_chan_regs
   logic [15:0] lat_2;
 
   assign beat_seq    = beat[DN_SEQ_LSB +: 8];
-  assign seq_step    = beat_seq - covered;
-  assign seq_newer   = ~have_covered | ((seq_step != 8'd0) & ~seq_step[7]);
   assign oldest      = have_covered ? covered + 8'd1 : 8'd0;
   assign newest_now  = dump_pulse ? update_count : newest;
   assign since_apply = dump_pulse ? 16'd1 : (since_dump == 16'hFFFF) ? 16'hFFFF : since_dump + 16'd1;
 
   assign have_newest_now = have_newest | dump_pulse;
+  assign uncovered   = have_newest_now & ~(have_covered & (newest_now == covered));
+  assign seq_step    = beat_seq - oldest;
+  assign seq_span    = newest_now - oldest;
+  assign seq_new     = uncovered & (seq_step <= seq_span);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -408,20 +417,20 @@ module ptc_chan_regs
       end else if (since_dump != 16'hFFFF) begin
         since_dump <= since_dump + 16'd1;
       end
-      if (epoch) begin
+      if (restart) begin
         have_newest  <= 1'b0;
         have_covered <= 1'b0;
       end else begin
         if (dump_pulse) begin
           have_newest <= 1'b1;
         end
-        if (corr_beat & seq_newer) begin
+        if (corr_beat & seq_new) begin
           covered      <= beat_seq;
           have_covered <= 1'b1;
         end
       end
-      measure_1 <= corr_beat & seq_newer & have_newest_now & ~epoch;
-      measure_2 <= measure_1;
+      measure_1 <= corr_beat & seq_new & ~restart;
+      measure_2 <= measure_1 & ~restart;
     end
   end
 
@@ -440,7 +449,7 @@ module ptc_chan_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lat_max <= 16'd0;
-    end else if (epoch | lat_max_clear) begin
+    end else if (restart | lat_max_clear) begin
       lat_max <= 16'd0;
     end else if (measure_2 & (lat_2 > lat_max)) begin
       lat_max <= lat_2;

@@ -20,6 +20,8 @@ module ptc_lo_seq (
   output logic       ctl_run_q,
   output logic       run_active,
   output logic [8:0] l_act,
+  // high in the cycle before the restart sample's edge
+  output logic       restart,
   // flags of the sample whose LO address is on lo_addr this cycle
   output logic       smp_first,
   output logic       smp_dump,
@@ -58,6 +60,7 @@ module ptc_lo_seq (
   // pending, so the first cycle after reset is sample 0 of a restart.
   assign period_last = ({1'b0, lo_count} == l_act - 9'd1);
   assign restart_now = restart_pending & period_last;
+  assign restart     = restart_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,7 +71,9 @@ module ptc_lo_seq (
       smp_restart     <= 1'b0;
     end else begin
       lo_count        <= period_last ? 8'd0 : lo_count + 8'd1;
-      restart_pending <= (restart_pending & ~restart_now) | restart_request;
+      // A request that meets the restart's own edge merges into it; a request
+      // sampled at the restart sample or later asks for a new one.
+      restart_pending <= restart_pending ? ~restart_now : restart_request;
       smp_restart     <= restart_now;
       if (restart_now) begin
         l_act      <= period;

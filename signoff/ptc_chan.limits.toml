@@ -42,10 +42,13 @@ uncertainty_ns = [0.05, 0.25]
 figure = "bench_samples_per_cycle"
 min = 1.0
 
-# Outline at the specification's utilisation of 52%, fixed at RTL freeze. Utilisation counts standard
-# cells and SRAMs over the core, without fill, decap or spare cells. The signed-off final database holds
-# 767,260 um2 of such standard cells and 234,880 um2 of SRAMs; over 0.52, plus the 16,319 um2 between
-# core and die, that is 1,943,511 um2.
+# Outline at the specification's utilisation of 52%. Utilisation counts standard cells and SRAMs over
+# the core, without fill, decap or spare cells, on the final database. The final database of build
+# signoff-clean-3 holds 712,047 um2 of such standard cells and 234,880 um2 of SRAMs (946,927 um2) at
+# 56.03% of its 1,689,900 um2 core, since its outline was sized on the synthesised area. The window puts
+# that area at 53% to 51% of the core, with about 17,000 um2 between core and die: 1,804,000 to
+# 1,873,000 um2. At 52% the die is about 1,838,000 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 1943000
+min = 1804000
+max = 1873000

@@ -104,12 +104,14 @@ min = 1.0
 figure = "bench_correction_latency_cycles"
 max = 190
 
-# Outline at the specification's utilisation of 54%, fixed at RTL freeze. Utilisation counts standard
-# cells and SRAMs over the core outside the partition outlines, without fill, decap or spare cells.
-# The signed-off final database holds 482,747 um2 of such standard cells and 300,205 um2 of SRAMs;
-# over 0.54 that is 1,449,911 um2. With the four partitions at their signed-off outline
-# (4 x 1,376.16 x 1,239.84 um = 6,824,873 um2) and the 49,729 um2 between core and die, the die is
-# 8,324,513 um2. A new partition outline changes this figure.
+# Outline at the specification's utilisation of 54%. Utilisation counts standard cells and SRAMs over
+# the core outside the partition outlines, without fill, decap or spare cells, on the final database.
+# The final database of build signoff-clean-3 holds 512,789 um2 of such standard cells and 300,205 um2
+# of SRAMs (812,994 um2) at 56.08% of its 1,449,749 um2. At 55% to 53% that area needs 1,478,171 to
+# 1,533,951 um2; with the four partitions within their own window (4 x 1,804,000 to 4 x 1,873,000 um2)
+# and about 51,000 um2 between core and die, the die is 8,745,000 to 9,076,000 um2. With the partitions
+# and the top both at their target the die is about 8,909,000 um2.
 [[goal]]
 figure = "die_area_um2"
-max = 8324000
+min = 8745000
+max = 9076000

@@ -28,7 +28,18 @@ puts "nets renamed apart from cells of their name: $renamed"
 # filler limits: 1 to 5 um wide, 0.42 um apart (MFil.b) and 0.42 um from
 # other metal (MFil.c). Metal4 and Metal5 keep 1.0 um to other metal, which
 # is enough for them and adds less coupling.
-density_fill -rules $fill_rules
+# Each level's fill keeps the kit's filler-to-metal space from its outline
+# (MFil.c, TM1Fil.c, TM2Fil.c), since the level beside it, the top or the
+# chip, may draw metal up to the outline: the platform's rules fill to it.
+set channel [open $fill_rules]
+set platform_rules [read $channel]
+close $channel
+set top_rules [file rootname $out_db]_top_fill.json
+file mkdir [file dirname $out_db]
+set channel [open $top_rules w]
+puts $channel [regsub -all {"space_to_outline": 0,} $platform_rules {"space_to_outline": 3.0,}]
+close $channel
+density_fill -rules $top_rules
 foreach fill [$block getFills] {
   if {[[$fill getTechLayer] getRoutingLevel] <= [[$tech findLayer Metal5] getRoutingLevel]} {
     odb::dbFill_destroy $fill
@@ -37,12 +48,11 @@ foreach fill [$block getFills] {
 set metal_rules [file rootname $out_db]_metal_fill.json
 set layer_rules {}
 foreach {layer gds_layer space_to_metal} {Metal1 8 0.42 Metal2 10 0.42 Metal3 30 0.42 Metal4 50 1.0 Metal5 67 1.0} {
-  lappend layer_rules [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
+  lappend layer_rules [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": %s,
     "non-opc": {"datatype": 22, "width": [5.0, 5.0, 5.0, 3.0, 3.0, 2.0, 1.0],
       "height": [2.0, 1.5, 1.0, 2.0, 1.0, 1.0, 1.0], "space_to_fill": 0.42, "space_to_non_fill": %s}}} \
-    $layer $gds_layer $layer $space_to_metal]
+    $layer $gds_layer $layer $space_to_metal $space_to_metal]
 }
-file mkdir [file dirname $out_db]
 set channel [open $metal_rules w]
 puts $channel "{\"layers\": {[join $layer_rules ",\n"]}}"
 close $channel
@@ -57,22 +67,35 @@ foreach fill [$block getFills] {
   }
 }
 # KEEP-OUTS
-# FILL_KEEPOUT_NORTH "LAYER UM": no fill on LAYER within UM of the die's
-# north edge (a partition's supply pins, which the top's bus covers there).
-# FILL_KEEPOUT_MASTER "LAYER MASTER": no fill on LAYER over instances of
-# MASTER (the partitions at the top, which hold their own fill there).
+# Each keep-out is a layer, a box and a space: fill on the layer keeps the
+# space from the box.
+# FILL_KEEPOUT_BUS "LAYER UM": fill on LAYER keeps UM from the top's TopMetal2
+# bus lines as the top builds them over this partition's supply pins
+# (flow/common/tm2_bus.tcl), and from everything north of them, where the
+# top's taps and their cuts lie: TM2Fil.c, filler to TopMetal2.
+# FILL_KEEPOUT_MASTER "LAYER MASTER UM": fill on LAYER keeps UM from the
+# outline of each instance of MASTER (the partitions at the top, whose own
+# fill may reach their outline): TM2Fil.b, filler to filler.
 set boxes {}
-if {[info exists ::env(FILL_KEEPOUT_NORTH)] && $::env(FILL_KEEPOUT_NORTH) ne ""} {
-  lassign $::env(FILL_KEEPOUT_NORTH) layer distance
-  set die [$block getDieArea]
-  lappend boxes $layer [list [$die xMin] [expr {[$die yMax] - [ord::microns_to_dbu $distance]}] [$die xMax] [$die yMax]]
+set die [$block getDieArea]
+if {[info exists ::env(FILL_KEEPOUT_BUS)] && $::env(FILL_KEEPOUT_BUS) ne ""} {
+  lassign $::env(FILL_KEEPOUT_BUS) layer space
+  source flow/common/tm2_bus.tcl
+  set bus_low 1e9
+  dict for {net_name line} [tm2_bus_plan [tm2_pin_range $block 0.0]] {
+    lassign [tm2_bus_built $line] low high
+    set bus_low [expr {min($bus_low, $low)}]
+    puts [format "fill: the top's %s bus line lies at %.2f to %.2f um" $net_name $low $high]
+  }
+  lappend boxes $layer [list [$die xMin] [ord::microns_to_dbu $bus_low] [$die xMax] [$die yMax]] \
+    [ord::microns_to_dbu $space]
 }
 if {[info exists ::env(FILL_KEEPOUT_MASTER)] && $::env(FILL_KEEPOUT_MASTER) ne ""} {
-  lassign $::env(FILL_KEEPOUT_MASTER) layer master
+  lassign $::env(FILL_KEEPOUT_MASTER) layer master space
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} continue
     set box [$inst getBBox]
-    lappend boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [ord::microns_to_dbu $space]
   }
 }
 # Pins whose net has no wire (unread inputs) are no obstruction to the fill:
@@ -84,18 +107,19 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || ($net ne "NULL" && [$net getWire] ne "NULL")} continue
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
-      lappend boxes [[$pin_box getTechLayer] getName] [list [expr {[$pin_box xMin] - $pin_space}] \
-        [expr {[$pin_box yMin] - $pin_space}] [expr {[$pin_box xMax] + $pin_space}] [expr {[$pin_box yMax] + $pin_space}]]
+      lappend boxes [[$pin_box getTechLayer] getName] \
+        [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] $pin_space
     }
   }
 }
 set kept_out 0
-foreach {layer box} $boxes {
+foreach {layer box space} $boxes {
   lassign $box x0 y0 x1 y1
   foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] ne $layer} continue
     set rect [$fill getRect]
-    if {[$rect xMax] <= $x0 || [$rect xMin] >= $x1 || [$rect yMax] <= $y0 || [$rect yMin] >= $y1} continue
+    if {[$rect xMax] <= $x0 - $space || [$rect xMin] >= $x1 + $space || [$rect yMax] <= $y0 - $space \
+      || [$rect yMin] >= $y1 + $space} continue
     odb::dbFill_destroy $fill
     incr kept_out
   }

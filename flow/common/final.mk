@@ -7,11 +7,11 @@ FINAL_FLOW = flow/common
 FINAL_CPUS ?= 2-7
 FINAL_THREADS ?= 3
 
-# Fill keep-outs of each level (6_1_fill.tcl): the partition keeps TopMetal2
-# free over its supply pins, where the top's bus runs; the top keeps it free
-# over the partitions, which hold their own.
-FILL_KEEPOUT_NORTH_ptc_chan = TopMetal2 55
-FILL_KEEPOUT_MASTER_ptc_top = TopMetal2 ptc_chan
+# Fill keep-outs of each level (6_1_fill.tcl): the partition keeps its
+# TopMetal2 fill 3.0 um from the top's bus as built and north of it (TM2Fil.c);
+# the top keeps its own 3.0 um from the partitions' outlines (TM2Fil.b).
+FILL_KEEPOUT_BUS_ptc_chan = TopMetal2 3.0
+FILL_KEEPOUT_MASTER_ptc_top = TopMetal2 ptc_chan 3.0
 
 # STAMPS
 # As in the stage flows: a stamp holds the sha256 sums of its inputs and is
@@ -23,12 +23,12 @@ final-force:
 
 # STAGES: level, routed database, output folder, extra GDS, extra LEF, CPUs
 define final_stage
-$(3)/stamps/6_1_fill.sha: $(2) $(FINAL_FLOW)/6_1_fill.tcl $(FINAL_FLOW)/final.mk final-force
+$(3)/stamps/6_1_fill.sha: $(2) $(FINAL_FLOW)/6_1_fill.tcl $(FINAL_FLOW)/tm2_bus.tcl $(FINAL_FLOW)/final.mk final-force
 	$$(final_stamp)
 $(3)/final.odb: $(3)/stamps/6_1_fill.sha
 	mkdir -p $(3)/logs
 	IN_DB=$(2) OUT_DB=$(3)/final.odb FILL_TOP_LAYER=TopMetal2 \
-	  FILL_KEEPOUT_NORTH="$(FILL_KEEPOUT_NORTH_$(1))" FILL_KEEPOUT_MASTER="$(FILL_KEEPOUT_MASTER_$(1))" \
+	  FILL_KEEPOUT_BUS="$(FILL_KEEPOUT_BUS_$(1))" FILL_KEEPOUT_MASTER="$(FILL_KEEPOUT_MASTER_$(1))" \
 	  taskset -c $(or $(6),$(FINAL_CPUS)) openroad -no_init -threads $(FINAL_THREADS) -exit \
 	  -log $(3)/logs/6_1_fill.log $(FINAL_FLOW)/6_1_fill.tcl
 $(3)/final.def: $(3)/final.odb ;

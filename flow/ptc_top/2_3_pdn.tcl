@@ -57,17 +57,16 @@ set region_width [expr {[lindex $edges 0] - $channel}]
 
 # TOPMETAL2 BUS
 # One VDD and one VSS line along the north edge, each over the span that all the
-# partitions' pins of its net cover, and split evenly between the two nets.
-# Lines over 5 um wide that run side by side for more than 50 um keep 5 um
-# apart (TM2.bR); 6 um is used.
-set bus_spacing 6.0
-set nets [lsort -real -index 1 [list [list VSS {*}[dict get $pin_range VSS]] [list VDD {*}[dict get $pin_range VDD]]]]
-lassign [lindex $nets 0] lower_net lower_low lower_high
-lassign [lindex $nets 1] upper_net upper_low upper_high
-set middle [expr {($lower_low + $upper_high) / 2.0}]
-set lower_line [list [expr {$lower_low + 0.5}] [expr {min($middle - $bus_spacing / 2, $lower_high - 0.5)}]]
-set upper_line [list [expr {max($middle + $bus_spacing / 2, $upper_low + 0.5)}] [expr {$upper_high - 0.5}]]
-set bus_lines [dict create $lower_net $lower_line $upper_net $upper_line]
+# partitions' pins of its net cover (flow/common/tm2_bus.tcl, which the
+# partition's fill reads too).
+source $::env(PROJECT_DIR)/flow/common/tm2_bus.tcl
+set bus_spacing $::tm2_bus_spacing
+set bus_lines [tm2_bus_plan $pin_range]
+set plan_lines $bus_lines
+lassign [lsort -real -index 1 [lmap {net_name line} $bus_lines {list $net_name {*}$line}]] lower upper
+lassign $lower lower_net
+lassign $upper upper_net
+set upper_line [lrange $upper 1 2]
 dict for {net_name line} $bus_lines {
   lassign $line low high
   if {$high - $low < 5.0} {
@@ -177,6 +176,12 @@ foreach net_name {VDD VSS} {
     }
   }
   if {$line_high - $line_low < 5.0} { error "no TopMetal2 bus line of $net_name" }
+  # The partitions' fill keeps clear of the line that tm2_bus_built predicts.
+  lassign [tm2_bus_built [dict get $plan_lines $net_name]] built_low built_high
+  if {abs($built_low - $line_low) > 0.001 || abs($built_high - $line_high) > 0.001} {
+    error [format "%s bus line built at %.3f to %.3f um, tm2_bus_built gives %.3f to %.3f um" $net_name \
+      $line_low $line_high $built_low $built_high]
+  }
   dict set bus_lines $net_name [list $line_low $line_high]
 }
 
