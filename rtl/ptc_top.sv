@@ -481,7 +481,8 @@ module ptc_top
   );
 
   // SCAN
-  // Chains 0 to 7 pass through the partitions in the RTL.
+  // Until stitching, chains 0 to 11 end in partition 3's scan_out, which its
+  // RTL ties to 0, and chains 12 and 13 are tied to 0 here.
   assign scan_out = {2'b00, chain[4]};
 
 endmodule
