@@ -207,7 +207,8 @@ A restart is requested by reset release, by ``ctl_run`` rising (sampled 0
 then 1 at consecutive edges) and by ``ctl_sync`` sampled 1. Decided here: a
 request sampled at cycle m takes effect at the first sample n >= m + 2 with
 ``k[n]`` = 0. The request at reset release takes effect at n = 0. Further
-requests before that sample merge into it.
+requests sampled before that sample, up to n - 1, merge into it; one sampled
+at n or later asks for the next restart.
 
 At the restart sample n:
 
@@ -221,7 +222,9 @@ At the restart sample n:
 - The averager loads, and does not average, the next pilot dump.
 - The FIR history is empty, and an entry not written since the restart reads
   as 0.
-- ``CORR_LAT_MAX`` is cleared.
+- ``CORR_LAT_MAX`` is cleared, the latency measurement forgets its pilot
+  dumps and ``covered``, and a correction applied at n or earlier is not
+  measured.
 
 ``ctl_run`` and ``ctl_sync`` are registered at the pin, and ``ctl_run``
 counts as 0 before cycle 0, so ``ctl_run`` = 1 at reset release gives
@@ -327,18 +330,29 @@ Correction latency measurement
 Decided here: each partition measures the pilot-to-correction latency that
 the architecture bounds at 190 cycles. A correction message carries the
 update number ``seq`` of the pilots that it was computed from. The partition
-keeps ``covered``, the update number of the newest correction applied since
-the restart (none after a restart). When a correction with a newer ``seq``
-is applied (``seq - covered`` modulo 256 in 1..127, or any ``seq`` when none
-is covered), the latency of the oldest update that it covers is
+keeps ``newest``, the update number of the newest pilot dump since the
+restart, and ``covered``, that of the newest correction counted since the
+restart (none after a restart); ``oldest`` is ``covered + 1``, or 0 when none
+is covered. An applied correction counts when an update made since the
+restart is not yet covered and its ``seq`` is one of them:
+``(seq - oldest)`` modulo 256 <= ``(newest - oldest)`` modulo 256. It then
+sets ``covered`` to ``seq``, and the latency of ``oldest``, the oldest update
+that it covers, is
 
-``lat = cycles since the newest pilot dump + ((newest - oldest) modulo 256) * L_act``,
+``lat = cycles since the newest pilot dump + ((newest - oldest) modulo 256) * L_act``.
 
-where ``newest`` is the update number of the newest pilot dump and
-``oldest`` is ``covered + 1`` (0 when none is covered). The cycle of a pilot
-dump is the cycle its integrators dump. The apply cycle is the cycle the
-correction register is loaded. ``CORR_LAT_MAX`` holds the largest ``lat``
-(16 bits, saturating) since the restart or since software last wrote it.
+The cycle of a pilot dump is the cycle its integrators dump. The apply cycle
+is the cycle the correction register is loaded. ``CORR_LAT_MAX`` holds the
+largest ``lat`` (16 bits, saturating) since the restart or since software
+last wrote it.
+
+A correction computed from pilots of before the restart, or applied before
+the first pilot dump since it, does not count, and leaves ``covered`` and
+``CORR_LAT_MAX`` as they are. The partition knows such a correction only by
+its ``seq``: one whose ``seq`` equals an update already made since the
+restart counts as that update's. Within the bound of 190 cycles and with
+``L_act`` >= 16 that needs ``seq`` <= 10, so it can happen only when the
+restart follows the one before it within 11 pilot updates.
 
 Links
 ~~~~~
