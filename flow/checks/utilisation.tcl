@@ -39,21 +39,25 @@ set file [open $limits]
 set text [read $file]
 close $file
 set goal ""
+set goal_min ""
 set table ""
 foreach line [split $text "\n"] {
   set line [string trim [regsub {#.*$} $line {}]]
   if {[string match {\[*} $line]} {
     set table $line
     set figure ""
+    set minimum ""
     set maximum ""
     continue
   }
   if {$table ne {[[goal]]}} continue
   regexp {^figure\s*=\s*"([^"]*)"$} $line -> figure
+  regexp {^min\s*=\s*([0-9_.]+)$} $line -> minimum
   regexp {^max\s*=\s*([0-9_.]+)$} $line -> maximum
   if {$figure eq "die_area_um2" && $maximum ne ""} { set goal [string map {_ {}} $maximum] }
+  if {$figure eq "die_area_um2" && $minimum ne ""} { set goal_min [string map {_ {}} $minimum] }
 }
-if {$goal eq ""} { abort "no die_area_um2 goal in $limits" }
+if {$goal eq "" || $goal_min eq ""} { abort "no die_area_um2 goal with min and max in $limits" }
 
 # FIGURES
 set target [dict get {ptc_chan 52.0 ptc_top 54.0} $level]
@@ -65,8 +69,8 @@ puts [format "SRAM area %.0f um2" $macro_area]
 puts [format "partition outlines in the core %.0f um2" $partition_area]
 puts [format "core area %.0f um2" $core_area]
 puts [format "utilisation %.2f %% (target %.0f %%)" $utilisation $target]
-puts [format "die %.2f x %.2f um, area %.0f um2 (goal at most %.0f um2, %s)" \
-  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_area $goal $limits]
+puts [format "die %.2f x %.2f um, area %.0f um2 (goal %.0f to %.0f um2, %s)" \
+  [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_area $goal_min $goal $limits]
 if {$utilisation > $target} {
   puts [format "The design is denser than the target of %.0f %%." $target]
 } else {
@@ -74,6 +78,8 @@ if {$utilisation > $target} {
 }
 if {$die_area > $goal} {
   fail [format "die area %.0f um2 is over the goal of %.0f um2" $die_area $goal]
+} elseif {$die_area < $goal_min} {
+  fail [format "die area %.0f um2 is under the goal of %.0f um2" $die_area $goal_min]
 } else {
   puts "The die area is within the goal."
 }

@@ -55,15 +55,11 @@ set rail_margin $row_height
 set strip [expr {floor((20.0 - $rail_margin) / $row_height) * $row_height + $rail_margin}]
 set die_height [expr {$chan_height + 2 * $strip}]
 
-# The die-area goal of the limits sets the top region's width: the die is the
-# region, four partitions with their channels and a strip as wide as a channel
-# east of u_chan3, which gives its idle east link pins room.
-set limits_file [open $::env(PROJECT_DIR)/signoff/ptc_top.limits.toml]
-set limits [read $limits_file]
-close $limits_file
-if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9]+)} $limits -> area_goal]} {
-  error "no die_area_um2 goal in signoff/ptc_top.limits.toml"
-}
+# The die area sets the top region's width: the die is the region, four
+# partitions with their channels and a strip as wide as a channel east of
+# u_chan3, which gives its idle east link pins room. 8,324,000 um2 puts the
+# region at 54% with the region's final cells of the last signed-off layout.
+set area_goal 8324000
 set partition_row [expr {4 * ($channel + $chan_width) + $channel}]
 set region_width [expr {floor(($area_goal / $die_height - $partition_row) / $site_width) * $site_width}]
 set die_width [expr {$region_width + $partition_row}]

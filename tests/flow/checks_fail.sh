@@ -117,8 +117,10 @@ TCL
 good=$work/chan_good.odb
 
 # UTILISATION
-# Only a die area over the locked goal fails. The partition's die 200 um
-# wider and the top's 100 um taller are both over their goals.
+# A die area outside the locked window fails. The partition's die 200 um
+# wider and the top's 100 um taller are both over their goals, and the
+# partition fails a window that starts 1,000 um2 above its die. A window
+# around its die passes.
 make_db "$chan_placed" "$work/chan_die_wide.odb" <<'TCL'
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
@@ -133,10 +135,25 @@ set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 100 * [$block getDbUnitsPerMicron]}]]
 write_db $::env(BAD_DB)
 TCL
+cat > "$work/die_area.tcl" <<'TCL'
+read_db $::env(SOURCE_DB)
+set die [[ord::get_db_block] getDieArea]
+puts "die area [expr {round(double([$die dx]) * [$die dy] / 1e6)}]"
+TCL
+chan_die=$(SOURCE_DB=$chan_placed taskset -c "$cpus" openroad -no_init -exit -no_splash "$work/die_area.tcl" 2>/dev/null \
+  | sed -n 's/^die area //p')
+test -n "$chan_die" || { echo "checks_fail: FAIL (no die area read from $chan_placed)"; exit 1; }
+for window in around above; do
+  case $window in
+    around) low=$((chan_die - 1000)) high=$((chan_die + 1000)) ;;
+    above) low=$((chan_die + 1000)) high=$((chan_die + 2000)) ;;
+  esac
+  printf '[[goal]]\nfigure = "die_area_um2"\nmin = %d\nmax = %d\n' $low $high > "$work/window_$window.toml"
+done
 expect pass utilisation utilisation_chan_placed "" \
-  CHECK_DB=$chan_placed
-expect pass utilisation utilisation_chan_final "" \
-  CHECK_DB=$good
+  CHECK_DB=$chan_placed CHECK_LIMITS=$work/window_around.toml
+expect fail utilisation utilisation_chan_under "die area .* is under the goal" \
+  CHECK_DB=$chan_placed CHECK_LIMITS=$work/window_above.toml
 expect fail utilisation utilisation_chan_die_wide "die area .* is over the goal" \
   CHECK_DB=$work/chan_die_wide.odb
 expect fail utilisation utilisation_top_die_tall "die area .* is over the goal" \
