@@ -57,8 +57,8 @@ set die_height [expr {$chan_height + 2 * $strip}]
 
 # The die area sets the top region's width: the die is the region, four
 # partitions with their channels and a strip as wide as a channel east of
-# u_chan3, which gives its idle east link pins room. 8,324,000 um2 puts the
-# region at 54% with the region's final cells of the last signed-off layout.
+# u_chan3, which gives its idle east link pins room. 8,324,000 um2 is the
+# outline of every layout signed off so far.
 set area_goal 8324000
 set partition_row [expr {4 * ($channel + $chan_width) + $channel}]
 set region_width [expr {floor(($area_goal / $die_height - $partition_row) / $site_width) * $site_width}]
