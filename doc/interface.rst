@@ -159,10 +159,11 @@ the specification.
 Global registers
 ----------------
 
-Addresses are byte addresses, and address bits [1:0] are ignored. A read
-that returns SLVERR returns data 0. RW registers can be read and written and
-honour byte strobes. RO registers are read only, and a write to one is
-refused with SLVERR. W1C bits are cleared by writing 1. A read of an address
+Addresses are byte addresses, and address bits [1:0] are ignored. A read that
+returns SLVERR returns data 0. RW registers can be read and written and honour
+byte strobes. RO registers are read only, and a write to one is refused with
+SLVERR. W1C bits are cleared by writing 1. They honour byte strobes, and a
+write clears only the bits of bytes whose strobe is set. A read of an address
 with no register, and any write to it, returns SLVERR.
 
 .. list-table::
@@ -272,7 +273,8 @@ decides every refusal in its window.
      - ``LO_COS[e]`` word 1
      - RW, ``ctl_run`` = 0
      - none
-     - [3*LO_W-33:0] = table word bits [3*LO_W-1:32]
+     - [3*LO_W-33:0] = table word bits [3*LO_W-1:32]. ``LO_W`` is 12 in
+       ``ptc_top``, so word 1 holds table bits [35:32] in [3:0]
    * - 0x0800 + 8e
      - ``LO_SIN[e]`` word 0
      - RW, ``ctl_run`` = 0
@@ -364,8 +366,11 @@ decides every refusal in its window.
      - ``chan_id``
      - [1:0]
 
-Every other offset in the window has no register and is refused. In the
-``CONTROL`` registers, unused bits read 0 and writes to them are ignored.
+Every other offset in the window has no register and is refused. In every
+register, global and channel, the bits that its row does not name read 0, or
+copies of the sign where the row says sign-extended, and writes to them are
+ignored. The exceptions are ``PERIOD`` and ``SHIFT_K``, whose range checks
+judge all 32 bits, so a write that sets one of their unused bits is refused.
 
 Drift log
 ---------

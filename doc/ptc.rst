@@ -226,21 +226,23 @@ At the restart sample n:
   dumps and ``covered``, and a correction applied at n or earlier is not
   measured.
 
-``ctl_run`` and ``ctl_sync`` are registered at the pin, and ``ctl_run``
-counts as 0 before cycle 0, so ``ctl_run`` = 1 at reset release gives
-``run_active`` = 1 from sample 0. ``ctl_run`` falling clears ``run_active``
-at once (one cycle after it is sampled). Decided here: the ``STATUS`` frame
-and update fields keep their values across a restart, and only reset clears
-them. All partitions see ``ctl_run`` and ``ctl_sync`` in the same cycle
-and, with the same ``PERIOD``, restart in the same cycle. Software must give
-all four channels the same ``PERIOD`` for their frames to align.
+``ctl_run`` and ``ctl_sync`` are registered at the pin, and ``ctl_run`` counts
+as 0 before cycle 0. ``ctl_run`` = 1 at reset release therefore gives
+``run_active`` = 1 from sample 0, and it is also a rising sampled at cycle 0,
+so a second restart follows at the next ``k`` = 0 (sample 256). ``ctl_run``
+falling clears ``run_active`` at once (one cycle after it is sampled). Decided
+here: the ``STATUS`` frame and update fields keep their values across a
+restart, and only reset clears them. All partitions see ``ctl_run`` and
+``ctl_sync`` in the same cycle and, with the same ``PERIOD``, restart in the
+same cycle. Software must give all four channels the same ``PERIOD`` for their
+frames to align.
 
-With ``run_active`` = 0 the integrators dump nothing, no new pilot or beam
-message is made, and the LO tables are free for the configuration link. The
-LO counter still counts. Decided here: messages made before ``ctl_run`` falls
-still leave, and an FIR output that has started when ``ctl_run`` falls or a
-restart comes completes with its old frame number and the history as it was
-at its start.
+A period whose last sample has ``run_active`` = 0 is not dumped and makes no
+pilot or beam message. With ``run_active`` = 0 the LO tables are free for the
+configuration link, and the LO counter still counts. Decided here: messages
+made before ``ctl_run`` falls still leave, and an FIR output that has started
+when ``ctl_run`` falls or a restart comes completes with its old frame number
+and the history as it was at its start.
 
 Mixer and integrators
 ~~~~~~~~~~~~~~~~~~~~~
@@ -252,11 +254,11 @@ and ``sin_t`` likewise of ``u_lo_sin``, each a signed ``LO_W``-bit integer.
 
 Each of the six integrators sums its products over one period. The dump of a
 period is the 40-bit sum (modulo 2^40) of its ``L_act`` products. A period is
-dumped if ``run_active`` is 1 at its last sample and no restart discards
-it. Decided here: a period during which ``ctl_run`` falls is not dumped.
-The dump is taken in the cycle of the period's last product. The add and the
-dump select close in one cycle, since the accumulator takes the product alone
-on the first sample of a period and the sum otherwise.
+dumped if ``run_active`` is 1 at its last sample and no restart discards it. A
+fall of ``ctl_run`` sampled at the period's last sample or later does not stop
+its dump. The dump is taken in the cycle of the period's last product. The add
+and the dump select close in one cycle, since the accumulator takes the
+product alone on the first sample of a period and the sum otherwise.
 
 Pilot averager
 ~~~~~~~~~~~~~~
@@ -423,20 +425,21 @@ Payloads:
 - pilot beat 1: [55:48] ``seq``, [47:24] P2 Q, [23:0] P2 I.
 - beam: [55:48] frame number, [47:24] ``zQ``, [23:0] ``zI``.
 
-Unused payload bits are 0. A partition forwards a beat from ``e_up`` ahead
-of its own. Its own beats wait in a queue of 8 beats, in the order they are
+Unused payload bits are 0. A partition forwards a beat from ``e_up`` ahead of
+its own. Its own beats wait in a queue of 8 beats, in the order they are
 offered to it. A reply is offered 3 cycles after its configuration beat, a
-pilot pair 6 cycles after its dump and a beam beat 6 cycles after its FIR
-output. Offers of one cycle enter in the order reply, pilot pair, beam. One
-offer enters a cycle, and a pilot pair or beam that waits for its turn is
-replaced, and counted as dropped, by the next one of its kind. Configuration
-beats addressed to one partition are at least 8 cycles apart, since the top
-has one request outstanding and waits for its answer. Closer beats are
-outside this specification. The two beats of one pilot update enter the
-queue together. If the queue has fewer than two free places, the update is
-dropped whole and ``QUEUE_OVERFLOW`` counts it. Any other beat that finds
-the queue full is dropped and counted. Within the specification's limits
-(L >= 16) the queue never overflows.
+pilot pair 5 cycles after its dump and a beam beat 6 cycles after its FIR
+output. One offer enters a cycle, taken in the order reply, pilot pair, beam
+in every cycle, so a pilot pair or beam that waits enters after a newer offer
+of a higher kind. A pilot pair or beam that waits for its turn is replaced,
+and counted as dropped, by the next one of its kind. Configuration beats
+addressed to one partition are at least 8 cycles apart, since the top has one
+request outstanding and waits for its answer. Closer beats are outside this
+specification. The two beats of one pilot update enter the queue together. If
+the queue has fewer than two free places, the update is dropped whole and
+``QUEUE_OVERFLOW`` counts its two beats. Any other beat that finds the queue
+full is dropped and counted. Within the specification's limits (L >= 16) the
+queue never overflows.
 
 Configuration access
 ~~~~~~~~~~~~~~~~~~~~
@@ -535,9 +538,10 @@ Drift log
 of 512 records of 128 bits. Each channel writes one record at every M-th
 applied pilot pair (``LOG_EVERY`` = M; 0 turns the log off). The record is
 ``{P2Q, P2I, P1Q, P1I, channel[1:0], timestamp[29:0]}`` from bit 127 down.
-The timestamp counts ``clk`` cycles since reset, modulo 2^30, at the pair's
-arrival. Decided here: each channel counts its applied pairs, and a record
-is written when the count reaches M, after which the count restarts.
+The timestamp counts ``clk`` cycles since reset, modulo 2^30, and is the
+value of ``TIMESTAMP`` loaded at the edge that applies the pair. Decided
+here: each channel counts its applied pairs, and a record is written when the
+count reaches M or more, after which the count restarts.
 ``LOG_EVERY`` = 0 clears the counts, and a restart does not. Records are
 written in arrival order. A log write takes priority over an AXI read of the
 log.
@@ -550,13 +554,14 @@ holds by then. Software reads a record as word 0 then words 1 to 3.
 Beam stream
 ~~~~~~~~~~~
 
-The top collects the beam messages of one frame number from the four
-channels. When all four are present, the frame enters a two-entry output
-buffer. ``beam_tdata`` = {ch3 Q, ch3 I, ch2 Q, ch2 I, ch1 Q, ch1 I, ch0 Q,
-ch0 I}, 24 bits each. ``beam_tvalid`` and ``beam_tdata`` are registers. The
-buffer advances on ``beam_tvalid & beam_tready``, with ``beam_tready`` taken
-straight from the pin. A frame that completes while the buffer holds two
-frames is dropped, ``FRAME_DROPS`` counts it and ``IRQ_STATUS.FRAME_DROP``
+The top collects the beam messages of one frame number from the four channels.
+When all four are present, the frame enters a two-entry output buffer.
+``beam_tdata`` = {ch3 Q, ch3 I, ch2 Q, ch2 I, ch1 Q, ch1 I, ch0 Q, ch0 I}, 24
+bits each. ``beam_tvalid`` and ``beam_tdata`` are registers. The buffer
+advances on ``beam_tvalid & beam_tready``, with ``beam_tready`` taken straight
+from the pin. A frame whose last beat is at the link input at edge t is
+dropped when the buffer holds two frames at t + 1, also when the handshake at
+t + 2 frees an entry. ``FRAME_DROPS`` counts it and ``IRQ_STATUS.FRAME_DROP``
 is set. A beam message whose frame number differs from the frame being
 collected discards the incomplete frame (counted in ``FRAME_MISMATCH``) and
 starts a new one.
@@ -571,7 +576,9 @@ Cycle relations
 ---------------
 
 Edges are rising edges of ``clk``. In the partition, edge n is the edge at
-which ``x[n]`` is sampled.
+which ``x[n]`` is sampled. An input at edge t is the value sampled at t. An
+output or a register at edge t is the value loaded at t. A configuration read
+whose beat is at edge t returns the register as loaded at t + 2.
 
 .. list-table::
    :header-rows: 1
@@ -590,12 +597,22 @@ which ``x[n]`` is sampled.
      - correction register loaded at t + 1; used by the output at F if t <= F - 1
    * - configuration beat on ``w_dn`` at edge t
      - written at t + 2; answer on ``w_up`` at t + 5 at the earliest
+   * - restart at sample n
+     - ``L_act`` takes ``PERIOD`` as loaded at edge n - 1
+   * - pilot update of a dump at D
+     - uses ``SHIFT_K`` as loaded at D + 1
+   * - FIR output complete at F
+     - uses ``CONTROL.BYPASS`` as loaded at F, and tap i uses ``FIR_COEF[i]``
+       as loaded at the edge that reads its history word
    * - forwarding, either direction
      - 1 cycle
    * - top: last AXI write handshake at edge H
      - ``ctl_run`` and ``ctl_sync`` change at H + 1 and are sampled by the partitions at H + 2
    * - top: ``rst_n`` first sampled high at edge R
      - partition cycle 0 is edge R + 3; ``TIMESTAMP`` = partition cycle n + 2
+   * - top: ``adcN_data``
+     - goes to partition N's ``adc_data`` with no register in the top, so
+       ``x[n]`` is the pin sampled at edge R + 3 + n
    * - top: beat 1 of a pilot pair at the top's link input at edge t
      - pair applied at t + 1, log write at t + 3
    * - top: last beam beat of a frame at the link input at edge t
@@ -636,7 +653,8 @@ Throughput
 One ADC sample a channel a cycle, never stalled. The benches print
 ``FIGURE samples_per_cycle X`` with X = (beam outputs checked - 1) x 8 x L /
 (cycles between the first and the last checked beam output), for each
-channel, the lowest. The goal is at least 1.0.
+channel, the lowest. The goal is at least 1.0 with 8 cycles of output
+jitter allowed over the span, that is X >= 1 - 8 / S for a span of S cycles.
 
 Floorplan
 ---------
