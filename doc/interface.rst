@@ -354,7 +354,7 @@ decides every refusal in its window.
      - ``P2_I``
      - RO
      - 0
-     - averaged upper pilot
+     - [23:0] averaged upper pilot, sign-extended
    * - 0x183C
      - ``P2_Q``
      - RO
