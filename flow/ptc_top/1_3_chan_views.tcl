@@ -42,8 +42,8 @@ set ports {
   {clk input 1} {rst_n input 1} {adc_data input 14} {ctl_run input 1} {ctl_sync input 1}
   {chan_id input 2} {w_dn_valid input 1} {w_dn_data input 51} {e_dn_valid output 1}
   {e_dn_data output 51} {e_up_valid input 1} {e_up_data input 61} {w_up_valid output 1}
-  {w_up_data output 61} {scan_en input 1} {test_mode input 1} {scan_in input 8}
-  {scan_out output 8}
+  {w_up_data output 61} {scan_en input 1} {test_mode input 1} {scan_in input 12}
+  {scan_out output 12}
 }
 
 proc bits {name size} {
@@ -86,7 +86,7 @@ foreach name [bits adc_data 14] {
 }
 dict set places clk [pin_rect S 900.0]
 set x 840.0
-foreach name [concat rst_n ctl_run ctl_sync [bits chan_id 2] scan_en test_mode [bits scan_in 8] [bits scan_out 8]] {
+foreach name [concat rst_n ctl_run ctl_sync [bits chan_id 2] scan_en test_mode [bits scan_in 12] [bits scan_out 12]] {
   dict set places $name [pin_rect N $x]
   set x [expr {$x + 4.0}]
 }
