@@ -49,7 +49,9 @@
       "+test=dft +verilator+rand+reset+2 +verilator+seed+7",
       "+test=saturate +verilator+rand+reset+2 +verilator+seed+8",
       "+test=overflow +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=merge +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=lat_clear +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/ptc.rst",

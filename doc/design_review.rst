@@ -184,7 +184,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``ptc_chan_tb`` ``test=saturate``, mutants of ``function_chan``
      - survivor 22 in ``function_chan``, as expected
    * - M2
-     - Mutant 28 of ``ptc_top`` (``rtl/ptc_link_up.sv`` line 81) counts a
+     - Mutant 27 of ``ptc_top`` (``rtl/ptc_link_up.sv`` line 81) counts a
        pilot pair that finds the queue full as 3 dropped beats instead of
        2, and no run of ``ptc_top_tb`` catches it.
      - low
@@ -197,7 +197,7 @@ the same run on ``signoff/ptc_chan.toml``.
        places. ``ptc_chan_tb`` ``test=overflow``, outside the
        specification's limits, catches the mutant.
      - ``ptc_chan_tb`` ``test=overflow``, mutants of ``function_top``
-     - survivor 28 in ``function_top``, as expected. A copy of the RTL with
+     - survivor 27 in ``function_top``, as expected. A copy of the RTL with
        the mutant fails ``ptc_chan_tb`` ``test=overflow``.
    * - M3
      - Mutant 109 of ``ptc_top`` (``rtl/ptc_link_up.sv`` line 124) writes
@@ -334,7 +334,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``test=reset`` at both levels and ``test=reset_sweep`` at the top,
        random start states on every run but the workload.
      - ``function_chan``, ``function_top``
-     - pass: 10 runs at the partition, 12 at the top, lines and branches
+     - pass: 12 runs at the partition, 12 at the top, lines and branches
        100 / 100% and 100 / 99.0%
    * - F8
      - Run records and the README did not say which run decided what, and

@@ -346,7 +346,9 @@ that it covers, is
 The cycle of a pilot dump is the cycle its integrators dump. The apply cycle
 is the cycle the correction register is loaded. ``CORR_LAT_MAX`` holds the
 largest ``lat`` (16 bits, saturating) since the restart or since software
-last wrote it.
+last wrote it. Update numbers are 8 bits, so when 256 updates pass with no
+correction counted, ``newest`` equals ``covered`` again and no correction
+counts until the next pilot dump.
 
 A correction computed from pilots of before the restart, or applied before
 the first pilot dump since it, does not count, and leaves ``covered`` and
@@ -1181,12 +1183,17 @@ at 0.
      - R7: ``ctl_sync`` (also held for three cycles) and ``ctl_run``
        mid-period, L changed while running and used from the next restart,
        requests one and two cycles before the LO wrap. Every restart keeps
-       the pilot phases, so C stays where it was (second review, case 1)
+       the pilot phases, so C stays where it was (second review, case 1). At
+       the top a last restart comes after update 131, and every channel's
+       ``CORR_LAT_MAX`` is read 16 times over the next 400 cycles and must
+       lie in 0 to 190, the last read in 1 to 190
    * - ``test=period``
      - both
      - 3, 29
      - L = 16, 128 and 256, each from a restart. In the partition
-       ``CORR_LAT_MAX`` at its limit. At the top also L = 33, then channel 3
+       ``CORR_LAT_MAX`` at its limit after 255 updates at L = 256, then
+       below it and at 0 for corrections of covered updates. At the top also
+       L = 33, then channel 3
        at L = 16 against 33, so that no frame completes and
        ``FRAME_MISMATCH`` counts the discarded frames
    * - ``test=config``
@@ -1226,6 +1233,19 @@ at 0.
      - 28
      - drift log records against the model, ``LOG_INDEX``, ``LOG_EVERY`` = 3,
        and a record read across a wrap (second review, case 2)
+   * - ``test=merge``
+     - ``ptc_chan``
+     - 11
+     - a second ``ctl_sync`` sampled at n - 3, n - 2, n - 1 and n of a
+       pending restart at sample n, at L = 16 and 32. The first three make
+       one restart, and with the request at n - 1 the period from n is
+       dumped. The request at n makes a second restart at n + L
+   * - ``test=lat_clear``
+     - ``ptc_chan``
+     - 12
+     - ``CORR_LAT_MAX`` read with its beat at each of n - 3 to n + 6 of a
+       restart at sample n, after a measured maximum. The read at n - 3
+       returns the maximum and the others 0
    * - ``test=saturate``
      - ``ptc_chan``
      - 8

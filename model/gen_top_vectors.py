@@ -1375,7 +1375,19 @@ def scenario_restart():
     sc.control(t5, 1)
     sc.last_k0 = s5
     sc.restarts_plan.append(s5)
-    sc.advance(s5 + 2 * 8 * 32 + 70 - sc.t)
+    # SYNC with RUN = 1 after update 128: the corrections of the last updates
+    # before it reach the channels after it, and CORR_LAT_MAX, read from just
+    # before the restart on, stays within the bound. By the last reads update
+    # 0 of the new run has its correction.
+    busy = sc.eighth_dumps(s5, 32, s5 + 20000)
+    sc.advance(s5 + 131 * 32 - sc.t)
+    s6 = sc.sync(sc.t, busy)
+    for lowest in (0, 0, 0, 1):
+        if lowest:
+            sc.wait_until(max(sc.t, s6 + 400))
+        for ch in range(4):
+            sc.c_read(ch, pm.CH_CORR_LAT_MAX, fields=[(0xFFFF, KIND_RANGE, (lowest, 190))], expect=OKAY)
+    sc.advance(s6 + 2 * 8 * 32 + 70 - sc.t)
     sc.stop_run(sc.t)
     sc.advance(600)
     frames_done(sc)

@@ -64,9 +64,11 @@ simulates one partition sample by sample and returns a ``ChanResult``.
   flags ``optional`` (may be absent), ``check`` (0: compare under the mask;
   1: ``CORR_LAT_MAX``, to compare with a count that the bench makes) and
   ``tainted`` (made from data read in ``test_mode`` or scan: not predictable).
-- ``corr_lat``: latencies that the partition measures, in sample terms (the
-  dump counts from the last sample of the period, the apply cycle is the
-  arrival cycle). The hardware adds its own pipeline delays to both ends.
+- ``corr_lat``: ``(cycle, seq, latency)`` of each correction that counts,
+  in sample terms (the dump counts from the last sample of the period, the
+  apply cycle is the arrival cycle). The hardware adds its own pipeline
+  delays to both ends. A correction sees the updates whose dumps are made
+  (``DUMP_EDGE`` cycles after the last sample) by its arrival cycle.
 - ``violations``: requests that fall into a window where the specification
   leaves the outcome open (``check_windows`` lists the windows). A vector set
   must have none.
@@ -119,6 +121,7 @@ WIN_FRAME = (-4, 90)      # correction, BYPASS, FIR_COEF around an 8th dump
 WIN_PILOT_K = (-4, 12)    # SHIFT_K around a pilot dump
 WIN_PERIOD = (-6, 2)      # PERIOD around a restart
 FIR_BUSY = 101            # a restart or ctl_run fall this long after an 8th dump
+DUMP_EDGE = 5             # last sample of a period to its dump
 
 
 # FIXED POINT
@@ -473,7 +476,7 @@ class ChanModel:
         self.avg_load = True
         self.corr_lat_max = 0
         self.covered = None
-        self.newest = None
+        self.dumps = []
         self.frame_known = False
         self.seq_known = False
         self.pending = None
@@ -608,14 +611,21 @@ class ChanModel:
         self.corr = (wrap(ci, 18), wrap(cq, 18))
         self.corr_seq = seq
         self.res.corrections.append(i)
-        newer = self.covered is None or 1 <= ((seq - self.covered) & 0xFF) <= 127
-        if newer and self.newest is not None:
-            oldest = 0 if self.covered is None else (self.covered + 1) & 0xFF
-            lat = (i - self.newest[1]) + ((self.newest[0] - oldest) & 0xFF) * self.l_act
-            self.res.corr_lat.append((i, seq, lat))
-            self.corr_lat_max = min(max(self.corr_lat_max, lat), 0xFFFF)
-        if newer:
-            self.covered = seq
+        # The register loads at i + 1, so it sees the dumps made by edge i.
+        made = [d for d in self.dumps if d[1] + DUMP_EDGE <= i]
+        if not made:
+            return
+        newest, dumped = made[-1]
+        if newest == self.covered:
+            return
+        oldest = 0 if self.covered is None else (self.covered + 1) & 0xFF
+        span = (newest - oldest) & 0xFF
+        if (seq - oldest) & 0xFF > span:
+            return
+        lat = (i - dumped) + span * self.l_act
+        self.res.corr_lat.append((i, seq, lat))
+        self.corr_lat_max = min(max(self.corr_lat_max, lat), 0xFFFF)
+        self.covered = seq
 
     # DUMPS
 
@@ -629,7 +639,7 @@ class ChanModel:
         p = tuple(pilot_round(a) for a in self.avg)
         seq = self.seq
         self.seq = (self.seq + 1) & 0xFF
-        self.newest = (seq, i)
+        self.dumps = self.dumps[-1:] + [(seq, i)]
         self.last_seq = seq
         self.seq_known = True
         self.res.events.setdefault("pilot", []).append(i)

@@ -4,13 +4,14 @@ module ptc_chan_tb;
   import ptc_pkg::*;
 
   // SIZES
-  localparam int MAX_CYC = 65536;
+  localparam int MAX_CYC = 131072;
   localparam int MAX_DN = 8192;
   localparam int MAX_EUP = 8192;
   localparam int MAX_EXP = 8192;
   localparam int MAX_ERRORS = 5;
   localparam int LAT_SLACK = 12;   // pipeline cycles the bench cannot see: dump to pilot beat, beat to apply
   localparam int LAT_LIMIT = 65535;  // CORR_LAT_MAX saturates here
+  localparam int FIRST_PILOT = 27;   // restart sample to the first pilot beat of its run, L = 16
 
   // DUT PORTS
   logic              clk;
@@ -101,6 +102,7 @@ module ptc_chan_tb;
   int covered;            // -1: none covered since the restart
   int newest_seq;         // -1: no pilot update seen since the restart
   int newest_slot;
+  int restart_slot;       // the last restart sample
   int lat_snap [0:63];    // the count at each CORR_LAT_MAX read request, in order
   int lat_snap_wr;
   int lat_snap_rd;
@@ -234,23 +236,25 @@ module ptc_chan_tb;
 
   // LATENCY COUNT
   // The bench counts from the cycle a pilot beat 0 leaves to the cycle a
-  // correction enters; the partition counts from its dump to its apply.
+  // correction enters; the partition counts from its dump to its apply. A
+  // correction counts when its seq lies between the oldest update not yet
+  // covered and the newest.
   task automatic note_downstream(int c);
     logic [DN_W-1:0] beat;
     int seq;
     int oldest;
+    int span;
     int lat;
     if (!dn_at[c][DN_W] || !stim[c][16]) return;
     beat = dn_at[c][DN_W-1:0];
     if (beat[DN_CHAN_LSB +: 2] != chan_id) return;
-    if (beat[DN_TYPE_LSB +: 2] == DN_CORR) begin
+    if (beat[DN_TYPE_LSB +: 2] == DN_CORR && newest_seq >= 0 && newest_seq != covered) begin
       seq = int'(beat[DN_SEQ_LSB +: 8]);
-      if (covered < 0 || (((seq - covered) & 255) >= 1 && ((seq - covered) & 255) <= 127)) begin
-        if (newest_seq >= 0) begin
-          oldest = covered < 0 ? 0 : ((covered + 1) & 255);
-          lat = (c - newest_slot) + ((newest_seq - oldest) & 255) * lat_period;
-          if (lat > lat_max) lat_max = lat;
-        end
+      oldest = covered < 0 ? 0 : ((covered + 1) & 255);
+      span = (newest_seq - oldest) & 255;
+      if (((seq - oldest) & 255) <= span) begin
+        lat = (c - newest_slot) + span * lat_period;
+        if (lat > lat_max) lat_max = lat;
         covered = seq;
       end
     end
@@ -258,11 +262,17 @@ module ptc_chan_tb;
         && {beat[DN_ADDR_LSB +: DN_ADDR_W], 2'b00} == 13'(CH_CORR_LAT_MAX)) begin
       lat_max = -1;
     end
+    // A read returns the register two edges after its beat, so a restart
+    // in those two edges has cleared it already.
     if (beat[DN_TYPE_LSB +: 2] == DN_READ && {beat[DN_ADDR_LSB +: DN_ADDR_W], 2'b00} == 13'(CH_CORR_LAT_MAX)) begin
-      lat_snap[lat_snap_wr % 64] = lat_max;
+      lat_snap[lat_snap_wr % 64] = (restart_at(c + 1) || restart_at(c + 2)) ? -1 : lat_max;
       lat_snap_wr++;
     end
   endtask
+
+  function automatic bit restart_at(int c);
+    return c < ncyc && stim[c][20];
+  endfunction
 
   function automatic int lat_clamp(int lat);
     return lat > LAT_LIMIT ? LAT_LIMIT : lat;
@@ -335,7 +345,8 @@ module ptc_chan_tb;
     if (cls == 1 && beat[UP_BEAT_BIT] && prev_slot_fwd) begin
       n_split++;
     end
-    if (cls == 1 && !beat[UP_BEAT_BIT]) begin
+    // Pilot beats of the run before a restart can still leave after it.
+    if (cls == 1 && !beat[UP_BEAT_BIT] && c >= restart_slot + FIRST_PILOT) begin
       newest_seq = int'(beat[55:48]);
       newest_slot = c;
     end
@@ -371,6 +382,7 @@ module ptc_chan_tb;
       covered = -1;
       newest_seq = -1;
       lat_max = -1;
+      restart_slot = c;
     end
     note_downstream(c);
     if (!s[19]) begin
@@ -427,6 +439,7 @@ module ptc_chan_tb;
     covered = -1;
     newest_seq = -1;
     newest_slot = 0;
+    restart_slot = 0;
     last_was_pilot0 = 1'b0;
     last_pilot_seq = '0;
     lat_snap_wr = 0;

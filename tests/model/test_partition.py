@@ -1,22 +1,22 @@
 import numpy as np
 import pytest
 
-from model.ptc_model import (CH_CORR_I, CH_FIR_COEF, CH_LO_COS, CH_LO_SIN, CH_PERIOD, CH_PERIOD_ACTIVE,
-                             CH_SHIFT_K, CH_STATUS, LO_W, ChanConfig, ChanModel, Stimulus, dn_corr, dn_read,
-                             dn_unpack, dn_write, log_record, log_unpack, log_words, up_ack, up_beam,
-                             up_pilot, up_rdata, up_unpack)
+from model.ptc_model import (CH_CORR_I, CH_CORR_LAT_MAX, CH_FIR_COEF, CH_LO_COS, CH_LO_SIN, CH_PERIOD,
+                             CH_PERIOD_ACTIVE, CH_SHIFT_K, CH_STATUS, C_ONE, DUMP_EDGE, LO_W, ChanConfig,
+                             ChanModel, Stimulus, dn_corr, dn_read, dn_unpack, dn_write, log_record, log_unpack,
+                             log_words, up_ack, up_beam, up_pilot, up_rdata, up_unpack)
 from model.signals import adc_signal, lo_tables
 
 
-def tone_run(period, syncs, n=6000, runs=((40, None),)):
+def tone_run(period, syncs, n=6000, runs=((40, None),), dn=(), noise=0):
     stim = Stimulus.idle(n)
-    stim.adc[:] = adc_signal(n, period, origin=8)
+    stim.adc[:] = adc_signal(n, period, origin=8, noise=noise)
     for start, stop in runs:
         stim.ctl_run[start:stop] = 1
     for s in syncs:
         stim.ctl_sync[s] = 1
     cos, sin = lo_tables(period)
-    return ChanModel(0).run(stim, preload=ChanConfig(cos=cos, sin=sin, period=period, shift_k=3))
+    return ChanModel(0).run(stim, dn=dn, preload=ChanConfig(cos=cos, sin=sin, period=period, shift_k=3))
 
 
 # RESTART
@@ -33,6 +33,18 @@ def test_request_two_cycles_before_wrap():
     assert 8 + 64 * 20 in res.restarts
     assert 8 + 64 * 30 not in res.restarts
     assert 8 + 64 * 31 in res.restarts
+
+
+@pytest.mark.parametrize("before", [3, 2, 1, 0])
+def test_second_request_of_a_pending_restart(before):
+    """Requests sampled up to n - 1 merge into the restart at n; one sampled
+    at n asks for the next, at the first k = 0 from n + 2."""
+    n = 8 + 64 * 20
+    res = tone_run(64, [n - 10, n - before], noise=500)
+    assert res.restarts[2:] == ([n, n + 64] if before == 0 else [n])
+    first = next(p for p in res.pilot_dumps if p.cycle > n)
+    assert first.seq == 0
+    assert first.cycle == (n + 127 if before == 0 else n + 63)
 
 
 def test_restart_discards_period_before_it():
@@ -79,6 +91,62 @@ def test_ctl_run_fall_stops_messages():
     assert last.cycle <= 2000 + 64
     assert last.optional
     assert not res.pilot_dumps[-3].optional
+
+
+# LATENCY MEASUREMENT
+
+def lat_run(corrections, syncs=(), reads=(), period=16, n=3000):
+    dn = [(t, dn_corr(0, seq, C_ONE, 0)) for t, seq in corrections]
+    dn += [(t, dn_read(0, CH_CORR_LAT_MAX)) for t in reads]
+    return tone_run(period, list(syncs), n=n, dn=sorted(dn))
+
+
+def lat_reads(res):
+    return [up_unpack(b.beat)["data"] for b in res.beats if b.cls == "resp"]
+
+
+def last_sample(update):
+    """Last sample of an update's period at L = 16, from the restart at 56."""
+    return 56 + 15 + 16 * update
+
+
+def test_correction_covers_updates_since_the_last():
+    res = lat_run([(last_sample(2) + 10, 1), (last_sample(2) + 12, 1), (last_sample(3) + 8, 3)])
+    assert res.restarts == [8, 56]
+    # The first covers updates 0 and 1, the third update 2 and 3; the second is old
+    assert res.corr_lat == [(last_sample(2) + 10, 1, 10 + 2 * 16), (last_sample(3) + 8, 3, 8 + 16)]
+
+
+def test_correction_sees_dumps_made_before_it():
+    dumped = last_sample(0)
+    res = lat_run([(dumped + DUMP_EDGE - 1, 0), (dumped + DUMP_EDGE, 0)])
+    assert [t for t, _, _ in res.corr_lat] == [dumped + DUMP_EDGE]
+
+
+def test_correction_of_an_update_not_made_does_not_count():
+    res = lat_run([(last_sample(1) + 9, 5), (last_sample(2) + 13, 200), (last_sample(3) + 7, 1)],
+                  reads=[last_sample(3) + 17])
+    assert [seq for _, seq, _ in res.corr_lat] == [1]
+    assert lat_reads(res) == [7 + 3 * 16]
+
+
+@pytest.mark.parametrize("stale", [129, 200, 255, 3])
+def test_correction_from_before_the_restart_does_not_count(stale):
+    """A restart after update 129: a correction of an old update that
+    arrives after it leaves covered alone, so update 0 of the new run is
+    measured from its own dump."""
+    n = 56 + 16 * 135
+    res = lat_run([(n + 10, stale), (n + 15 + 30, 0)], syncs=[n - 8], reads=[n + 60], n=n + 400)
+    assert res.restarts[-1] == n
+    assert max(p.seq for p in res.pilot_dumps if p.cycle < n) >= 129
+    assert [(t, seq, lat) for t, seq, lat in res.corr_lat if t > n] == [(n + 45, 0, 30)]
+    assert lat_reads(res) == [30]
+
+
+def test_restart_clears_corr_lat_max():
+    n = 56 + 16 * 8
+    res = lat_run([(last_sample(3) + 20, 2)], syncs=[n - 8], reads=[n - 4, n + 8], n=n + 100)
+    assert lat_reads(res) == [20 + 3 * 16, 0]
 
 
 # CONFIGURATION
