@@ -161,7 +161,7 @@ foreach {corner scale} {slow 1.0 typ 0.62 fast 0.42} {
     variable_1 : total_output_net_capacitance;
     index_1 (\"0.001, 0.3\");
   \}"
-  foreach size [lsort -integer -unique [lmap port $ports {lindex $port 2}]] {
+  foreach size [lsearch -all -inline -not -exact [lsort -integer -unique [lmap port $ports {lindex $port 2}]] 1] {
     puts $lib "  type (bus$size) \{\n    base_type : array;\n    data_type : bit;\n    bit_width : $size;\n    bit_from : [expr {$size - 1}];\n    bit_to : 0;\n    downto : true;\n  \}"
   }
   puts $lib "  cell (ptc_chan) \{\n    area : [expr {$width * $height}];\n    is_macro_cell : true;\n    dont_use : true;\n    dont_touch : true;"
