@@ -50,19 +50,6 @@ report_checks -path_delay min -group_path_count 10 -format end > $reports/${eco_
 set snapshot [eco_snapshot]
 remove_fillers
 global_route -start_incremental
-
-# Each input's buffer stays as placed beside its pin: a resized one is
-# legalised again, and an upsized buffer moved 30.8 um from its pin.
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isDoNotTouch]} { lappend port_buffers $inst }
-  }
-}
-foreach inst $port_buffers { $inst setDoNotTouch 1 }
-
 eco_gate_scan_outputs
 eco_repair_clock_tree
 repair_design -slew_margin 10 -cap_margin 10
@@ -80,7 +67,6 @@ if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.1} message]} {
   puts "ECO: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-foreach inst $port_buffers { $inst setDoNotTouch 0 }
 eco_legalise $snapshot
 eco_summary $snapshot
 if {[check_input_pins] > 0} { error "an input pin's first cell is not its buffer" }
