@@ -190,4 +190,16 @@ report_checks -path_delay min -group_path_count 10 -format end
 
 if {[check_input_pins] > 0} { error "an input pin's first cell is not its buffer" }
 
+# The input pins' buffers stay as they are from here: the legaliser had moved
+# one 15 um from its pin to make room for a hold buffer at global route. The
+# clock pin's buffer is the tree's root, which the balance round may resize.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+  if {[$bterm getName] eq "clk"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setPlacementStatus FIRM
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 write_stage $out/4_1_cts.odb
