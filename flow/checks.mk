@@ -115,6 +115,19 @@ check-top-antenna:
 	$(call one_check,ptc_top_antenna,ANTENNA_THREADS=$(CHECKS_THREADS) taskset -c $(CHECKS_CPUS) \
 	  flow/checks/antenna_deck.sh $(TOP_CHECK_GDS) ptc_top $(CHECKS_BUILD)/ptc_top_antenna)
 
+# MERGED DRC
+# The kit's main deck and the maximal deck's filler spacing rules on the top's
+# GDS, which holds the partitions' cells. Sign-off's DRC of the top sees each
+# partition as a black box and the partition's own run sees nothing of the
+# top, so only this run checks the spaces between the shapes of the two
+# levels. Density and antenna rules are left out, since 6_3_density.sh and
+# the antenna deck check them. The deck runs one table a thread.
+MERGED_DRC_THREADS ?= $(shell taskset -c $(CHECKS_CPUS) nproc)
+.PHONY: check-top-drc-merged
+check-top-drc-merged:
+	$(call one_check,ptc_top_drc_merged,MERGED_DRC_THREADS=$(MERGED_DRC_THREADS) taskset -c $(CHECKS_CPUS) \
+	  flow/checks/merged_drc.sh $(TOP_CHECK_GDS) ptc_top $(CHECKS_BUILD)/ptc_top_drc_merged)
+
 # SUPPLY TAPS
 # The current from each of the top's taps in sign-off's static IR solution,
 # which must add up to the rail's current.

@@ -53,9 +53,11 @@ if [ "$top_flow" = 0 ]; then
 fi
 
 # TOP SCRIPTS
-# The kit's antenna deck takes longest, so it runs on cores of its own beside
-# the rest.
+# The kit's antenna deck and its DRC of the merged GDS take longest, so they
+# run on cores of their own beside the rest. Flat timing keeps core 14 and the
+# other scripts 0 and 1.
 (step top-antenna-deck make check-top-antenna CHECKS_CPUS=2-3) &
+(step top-drc-merged make check-top-drc-merged CHECKS_CPUS=4-13) &
 step top-scan-flush tests/scan/flush.sh ptc_top build/ptc_top/final.odb build/ptc_chan/final.odb
 step top-xprop make check-top-xprop
 step flat-sta make flat-sta

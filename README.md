@@ -136,7 +136,9 @@ Closed:
 - The project's own checks, each seen to fail on a bad input: four-state
   reset check (`tests/xprop/xprop_fail.sh`), TM2.bR
   (`tests/flow/tm2_spacing_fail.sh`), the kit's antenna deck
-  (`tests/flow/antenna_deck_fail.sh`), the abstract's antenna data
+  (`tests/flow/antenna_deck_fail.sh`), the kit's DRC of the merged top,
+  where fill meets the other level's metal and fill
+  (`tests/flow/merged_drc_fail.sh`), the abstract's antenna data
   (`tests/flow/lef_antenna.sh`), the hand-off's inputs, verdict and read-back
   (`tests/flow/handoff_fail.sh`), the supply taps' currents
   (`tests/flow/tap_currents_fail.sh`), utilisation, spare coverage, decap in
@@ -188,7 +190,8 @@ rebuilds both levels to their final GDS, ECO rounds and the partition's
 clock balance round included, runs `signoff run` on `ptc_chan` and then on
 `ptc_top`, then the project's own scripts (scan flush, four-state reset
 check, flat timing, physical checks with the clock trees and the supply
-taps' currents, TopMetal2 spacing, the kit's antenna deck), and fails when
+taps' currents, TopMetal2 spacing, the kit's antenna deck, the kit's DRC
+of the top's GDS with the partitions merged in), and fails when
 any of them fails (`flow/signoff.sh`, stage times in
 `build/signoff_run/times.txt`). The top's sign-off waits only for the
 partition's; the partition's scripts run beside it.
