@@ -385,6 +385,83 @@ the same run on ``signoff/ptc_chan.toml``.
      - pass: ``clk`` skew 0.263 ns at the slow corner and 0.097 ns at the
        fast one (``make check-top-physical`` in ``signoff-clean-3``);
        sign-off's ``clocks`` pass
+   * - F12
+     - With ``ctl_run`` = 1 and L = 18, ``ctl_sync`` sampled at edge 1632
+       (restart sample n = 1643) and again at 1642 (n - 1) gave a second
+       restart at 1661, so the period from 1643 was discarded and its pilot
+       beats with seq 0 never left.
+     - high
+     - A request that arrives in the cycle of the restart's own edge merges
+       into it (``restart_pending`` in ``rtl/ptc_lo_seq.sv``). A request
+       sampled at n or later asks for the next restart.
+     - ``ptc_chan_tb`` ``test=merge`` (second request at n - 3, n - 2, n - 1
+       and n)
+     - pass in ``chan-signoff-9`` (bench and the final netlist's
+       gatesim) and in ``function_chan``. On the RTL of ``0407d17`` the
+       n - 1 case fails: its seq 0 pilot beats never leave
+   * - F13
+     - At the top with the update number past 128, a restart in operation
+       left ``CORR_LAT_MAX`` at 736 to 758 cycles (417 to 5,118 in other
+       cases): a correction of a pair from before the restart set
+       ``covered``, and update 0 of the new run then counted as 256 updates
+       old. ``CORR_LAT_MAX`` was also cleared about six cycles after the
+       restart sample, so reads with their beat at n to n + 3 returned the
+       old maximum.
+     - high
+     - A correction counts only when its ``seq`` is an update made since the
+       restart and not yet covered (specification, Correction latency
+       measurement). The measurement's state and ``CORR_LAT_MAX`` are cleared
+       at the restart sample, and a correction applied at it or before it is
+       not measured.
+     - ``ptc_top_tb`` ``test=restart`` (restart after update 131, every
+       channel's ``CORR_LAT_MAX`` held to 190), ``ptc_chan_tb``
+       ``test=lat_clear`` and ``test=period``
+     - pass: at the top every channel reads 0 to 190 after the
+       restart (``top-signoff-8`` bench, ``function_top``), and
+       ``test=lat_clear`` reads 0 from the beat at n - 2 on
+       (``chan-signoff-9``). On the RTL of ``0407d17`` the top reads 4,076
+       to 4,120 cycles and ``test=lat_clear`` 69 at n - 2 to n + 2
+   * - F14
+     - The partition's TopMetal2 fill stopped 55 um short of its north edge,
+       a figure taken from the bus plan, but the top builds its bus half a
+       line width south of the plan. The last fill row ended 1.06 um from
+       the VSS bus: 436 TM2Fil.c markers on the merged TopMetal2 layer.
+     - high
+     - The partition reads the bus lines as the top builds them from the
+       procedures that the top's grid uses (``flow/common/tm2_bus.tcl``),
+       and keeps its TopMetal2 fill 3.0 um from them and from everything
+       north of them. The top's grid stops if its lines differ from that
+       prediction. Fill at both levels keeps the kit's filler-to-metal space
+       from the level's outline on every layer.
+     - the merged top GDS by the kit's main deck and filler spacing rules
+       (``make check-top-drc-merged``); the same rules on the TopMetal2
+       layer of the layout at ``0407d17`` (``tests/flow/tm2_layer.sh``)
+     - TopMetal2 layer of ``signoff-clean-5``: no TM2Fil.c marker,
+       against 436 for ``0407d17``. @@MERGEDROW
+   * - F15
+     - The top removed its TopMetal2 fill only where it overlapped a
+       partition, and its fill column in the channel west of ``u_chan3``
+       stood 2.60 um from that partition's fill: 438 TM2Fil.b markers.
+     - high
+     - The top keeps its TopMetal2 fill 3.0 um from every partition outline
+       (TM2Fil.b), so no channel position can bring the two fills closer.
+     - as F14
+     - TopMetal2 layer of ``signoff-clean-5``: no TM2Fil.b marker,
+       against 438 for ``0407d17``
+   * - F16
+     - No run checked the rules between shapes of the two levels: sign-off's
+       drc at the top treats ``ptc_chan`` as a black box, and the partition's
+       own drc sees none of the top's shapes over or beside it. F14 and F15
+       were found by no run.
+     - high
+     - ``make signoff`` runs the kit's main deck, with its filler tables, on
+       the merged top GDS, and the filler spacing rules of the kit's extra
+       rules that the main deck leaves out (``flow/checks/merged_drc.sh``).
+       It fails on any marker.
+     - ``make check-top-drc-merged``, ``tests/flow/merged_drc_fail.sh``
+     - the check fails the demonstration's GDS on TM2Fil.c and
+       TM2Fil.b and passes it at 3.0 um (``tests/flow/merged_drc_fail.sh``).
+       @@MERGEDROW
    * - P1
      - The north strip goes back to 18.90 um, the width at which a trial
        global route of the first floorplan overflowed, with the same 29 nets.

@@ -189,18 +189,19 @@ The block uses every metal of the kit. Signals route on Metal2 to TopMetal1
 in the top and in the partitions, and both levels are filled on every layer.
 TopMetal2 carries the block's supply and fill only:
 
-- the supply bus over the partitions' north ends, VSS at y = 1,204.74 to
-  1,223.74 um and VDD at 1,229.74 to 1,248.74 um, across the whole die
+- the supply bus over the partitions' north ends, VSS at y = 1,208.52 to
+  1,227.52 um and VDD at 1,233.52 to 1,252.52 um, across the whole die
   apart from the cuts at the taps
 - two lines of at most 3.56 um in the north strip, VSS below VDD, between
-  y = 1,262.46 and 1,272.08 um
+  y = 1,266.24 and 1,275.86 um
 - the ten supply taps, stubs from the bus to the north edge (section
   "Supply")
 - two lines of about 4.8 um in the south strip, VSS at y = 3.62 to 8.38 um
   and VDD at 11.62 to 16.38 um, from about x = 916 um to 6,508 um (placed
   database)
-- fill in the top region, channels and strips, and in each partition up to
-  55 um from its north edge
+- fill in the top region, channels and strips, 3.0 um clear of every
+  partition outline, and in each partition 3.0 um clear of the bus and of
+  everything north of it
 
 The chip's routing must therefore not cross the block on any layer, and the
 chip's fill must leave the outline alone. The placement blockages of the
@@ -649,17 +650,19 @@ and sign-off's DRC with the kit's density deck is clean at both levels.
      - 0
      - 0
    * - density Metal1 to Metal5
-     - 44.4% to 50.2%
-     - 45.7% to 54.0%
+     - 44.3% to 50.2%
+     - 46.3% to 54.1%
    * - density TopMetal1, TopMetal2
-     - 40.1%, 45.5%
-     - 33.6%, 59.9%
+     - 40.8%, 45.5%
+     - 33.4%, 58.8%
 
 The decap figures come from the project's checks (``make check-chan-physical``,
 ``make check-top-physical``) and the densities from the fill stage's log.
-The partition's TopMetal2 fill stops 55 um short of its north edge, where the
-top's supply bus crosses its pins, and the top keeps its own TopMetal2 fill
-off the partitions.
+The partition's TopMetal2 fill keeps 3.0 um (TM2Fil.c) from the top's bus
+lines as the top builds them over its pins, and from everything north of
+them. The top keeps its own TopMetal2 fill 3.0 um (TM2Fil.b) from every
+partition outline. Fill at both levels keeps the kit's filler-to-metal
+space from the level's own outline.
 
 Spares and metal-only changes
 -----------------------------
