@@ -20,11 +20,19 @@ gds=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
 top=$2
 mkdir -p "$3"
 out=$(cd "$3" && pwd)
-rm -rf "$out/main" "$out/filler" "$out/summary.txt"
-mkdir -p "$out/main" "$out/filler"
+# MERGED_DRC_REUSE=1 judges the reports of an earlier run of the same GDS
+# again, without running the decks.
+reuse=${MERGED_DRC_REUSE:-0}
+if [ "$reuse" = 1 ]; then
+  test -f "$out/status.txt" || { echo "FAIL merged_drc: no earlier run in $out"; exit 1; }
+else
+  rm -rf "$out/main" "$out/filler" "$out/summary.txt"
+  mkdir -p "$out/main" "$out/filler"
+fi
 echo "layout $gds, top cell $top, $threads threads, $minutes minutes a deck"
 
 # FILLER SPACING
+if [ "$reuse" != 1 ]; then
 start=$(date +%s)
 timeout "${minutes}m" klayout -b -r "$fillers" -rd input="$gds" -rd topcell="$top" \
   -rd report="$out/filler/filler_spacing.lyrdb" -rd threads="$threads" > "$out/filler/klayout.log" 2>&1
@@ -42,11 +50,12 @@ start=$(date +%s)
 timeout "${minutes}m" "$PYTHON_EXE" "$drc/run_drc.py" --path "$gds" --topcell "$top" --run_dir "$out/main" \
   --mp "$threads" --density_thr 1 --no_density --disable_extra_rules > "$out/main/run_drc.out" 2>&1
 echo "main $? $(($(date +%s) - start))" >> "$out/status.txt"
+fi
 
 # SUMMARY
 # The runner exits 1 on markers and on its own faults alike, so the verdict
 # comes from the reports and from every table's log.
-"$PYTHON_EXE" - "$out" "$drc" "$minutes" "$(basename "$gds" .gds)_$top" "$threads" <<'PY'
+"$PYTHON_EXE" - "$out" "$drc" "$minutes" "$(basename "$gds" .gds)_$top" "$threads" "$gds" "$top" <<'PY'
 import pathlib
 import re
 import sys
@@ -55,6 +64,40 @@ import klayout.db  # binds the shape types of report values
 import klayout.rdb as rdb
 
 out, drc, minutes, prefix = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), sys.argv[3], sys.argv[4]
+
+# KIT MACROS
+# The kit's SRAM layouts carry off-grid Metal1 pin shapes of their own (795 in
+# RM_IHPSG13_1P_512x64_c2_bm_bist). Sign-off takes the kit's cells as right,
+# so markers of the off-grid and angle tables that lie inside a placed kit
+# SRAM are listed apart and not counted. Every other rule counts there too.
+kit_names = {path.stem for path in (drc.parents[3] / "libs.ref" / "sg13g2_sram" / "gds").glob("*.gds")}
+if not kit_names:
+    sys.exit("FAIL merged_drc: no kit SRAM layouts found")
+# A report item lies in the coordinates of its own cell (ptc_top, ptc_chan
+# or an SRAM itself), so the SRAMs' boxes are taken in each cell's.
+layout = klayout.db.Layout()
+layout.read(sys.argv[6])
+kit_boxes = {}
+for parent in layout.each_cell():
+    iterator = parent.begin_instances_rec()
+    while not iterator.at_end():
+        cell = layout.cell(iterator.inst_cell().cell_index())
+        if cell.name in kit_names:
+            box = cell.dbbox().transformed(iterator.dtrans() * iterator.inst_dtrans())
+            kit_boxes.setdefault(parent.name, []).append(box)
+        iterator.next()
+placed = sum(len(boxes) for name, boxes in kit_boxes.items() if name == sys.argv[7])
+kit_markers = {}
+
+
+def own_geometry(rule):
+    return rule.endswith("_Offgrid") or rule.endswith("_Acute")
+
+
+def inside_kit(box, cell):
+    if cell in kit_names:
+        return True
+    return any(kit.contains(box.p1) and kit.contains(box.p2) for kit in kit_boxes.get(cell, []))
 faults = {"main": [], "filler": []}
 runs = {"main": (None, 0), "filler": (None, 0)}
 for line in (out / "status.txt").read_text().splitlines():
@@ -92,7 +135,22 @@ def count(database, deck, markers):
             if sample:
                 break
         where = f"({sample.x:.3f}, {sample.y:.3f}) um in {cell}" if sample else f"in {cell}"
-        number = markers.get((deck, category.name()), (0, where))[0] + len(items)
+        counted = len(items)
+        if own_geometry(category.name()):
+            for item in items:
+                item_cell = database.cell_by_id(item.cell_id()).name()
+                boxes = []
+                for value in item.each_value():
+                    for kind in ("edge_pair", "polygon", "box", "edge"):
+                        if getattr(value, f"is_{kind}")():
+                            boxes.append(getattr(value, kind)().bbox())
+                            break
+                if boxes and all(inside_kit(box, item_cell) for box in boxes):
+                    kit_markers[category.name()] = kit_markers.get(category.name(), 0) + 1
+                    counted -= 1
+        if counted == 0:
+            continue
+        number = markers.get((deck, category.name()), (0, where))[0] + counted
         markers[(deck, category.name())] = (number, where)
     return {category.name() for category in categories}
 
@@ -150,6 +208,9 @@ for (deck, rule), (number, where) in sorted(markers.items(), key=lambda entry: e
     lines.append(f"{rule:<24} {deck:<7} {number:8d}  {where}")
 if not markers:
     lines.append("none")
+lines += ["", f"kit SRAMs placed: {placed}"]
+for rule, number in sorted(kit_markers.items()):
+    lines.append(f"not counted: {rule} {number} markers inside the kit's SRAM layouts")
 lines.append("")
 total = sum(number for number, _ in markers.values())
 fault_count = len(faults["main"]) + len(faults["filler"])
