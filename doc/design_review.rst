@@ -8,15 +8,19 @@ made on. Each was fixed in the plan and then in the design, and the fix
 column gives the design as built.
 
 The last column gives the latest result of the test or run that covers the
-finding. ``chan-signoff-7`` and ``top-signoff-6`` are whole sign-off runs of
-the two levels, with ``--record``, on the final databases of the build
-``signoff-clean-3`` (``runs/signoff-clean-3.rst``, RTL ``dac4e43``), one
-``make signoff`` from an empty build folder at ``afd53dd``; the runs inside
-it, ``chan-signoff-6`` and ``top-signoff-5``, passed every check but
-``record`` and, at the top, ``levels``. Their bench runs pass on the RTL and
-on the final netlist. ``function_top`` is ``signoff run
-signoff/ptc_top.toml --only lock,design,bench,coverage,mutants`` on
-``dac4e43``.
+finding. Unless a row names another run, the results are those of the build
+``signoff-clean-5``, one ``make signoff`` of RTL ``e83864f`` with the flow of
+``5c5e71d``: its sign-off runs ``chan-signoff-9`` (partition) and
+``top-signoff-8`` (top) and the project's checks that it runs. Their bench
+runs pass on the RTL and on the final netlist. ``function_chan`` and
+``function_top`` are also on ``e83864f``, and ``function_top`` is ``signoff
+run signoff/ptc_top.toml --only lock,design,bench,coverage,mutants``.
+Neither level of this build is signed off. ``chan-signoff-9`` fails on
+``drc``, ``electrical``, ``goals`` and ``record``, and ``top-signoff-8``
+reports an error on ``lvs``, since no signed-off run shows ``ptc_chan``
+clean. Where this build did not repeat a test (release runs, the hand-off,
+trial runs), the row keeps the earlier result and names its build,
+``signoff-clean-3`` or ``signoff-clean-4`` (RTL ``dac4e43``).
 
 Rows F1 to F8 are faults found in the signed-off build of the first full
 pass, read as a block owner receiving it would read it. Rows P1 to P11 come
@@ -25,7 +29,9 @@ and averager, which the size ceiling had brought in after both earlier
 reviews. That review worked from the statement of work, the specification
 and the floorplan plan alone, before the floorplan was built. Rows F9 to F11
 are faults that the runs of the rebuild showed (``runs/top-route-19.rst``,
-``runs/chan-route-7.rst``, ``runs/signoff-clean-1.rst``).
+``runs/chan-route-7.rst``, ``runs/signoff-clean-1.rst``). Rows F12 to F16
+are faults of the RTL, the fill and the checks of ``signoff-clean-4``, each
+with the case that shows it.
 
 Rows M1 to M3 are the mutants that the benches leave alive. They come from
 the mutant runs, not from a review, and no fix is made for them, since no
@@ -51,8 +57,8 @@ the same run on ``signoff/ptc_chan.toml``.
        ``beam_tvalid`` and ``beam_tdata`` are registers. A frame dropped at a
        full buffer is counted in ``FRAME_DROPS``.
      - ``ptc_top_tb`` ``test=stream``
-     - pass in ``top-signoff-6``. In ``function_top`` ``FRAME_DROPS``
-       equals the frames not received.
+     - pass in ``top-signoff-8``. ``FRAME_DROPS`` equals the frames not
+       received.
    * - R2
      - A posted table write is overtaken by ``CONTROL.RUN`` on the north
        strip and refused in the partition after OKAY was returned.
@@ -61,7 +67,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``ptc_bridge`` holds ``s_axi_bvalid`` until it arrives, and
        ``ptc_chan_regs`` alone decides a refusal.
      - ``ptc_top_tb`` and ``ptc_chan_tb`` ``test=config``
-     - pass in ``top-signoff-6`` and ``chan-signoff-7``
+     - pass in ``top-signoff-8`` and ``chan-signoff-9``
    * - R3
      - A forwarded read reply splits a two-beat pilot message, and the top
        pairs the wrong beats.
@@ -70,7 +76,7 @@ the same run on ``signoff/ptc_chan.toml``.
        (``ptc_pkg``). ``ptc_pilot_collect`` assembles each channel's pair in
        a register of its own, matched by ``seq``.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=links``
-     - pass in ``chan-signoff-7`` and ``top-signoff-6``
+     - pass in ``chan-signoff-9`` and ``top-signoff-8``
    * - R4
      - At L = 128, 144-cycle rounds fall behind the dumps and the latency
        grows past 190 cycles.
@@ -79,7 +85,7 @@ the same run on ``signoff/ptc_chan.toml``.
        cycles, and each partition has one link register in each direction.
        The plan's worst case was 169 cycles.
      - ``ptc_top_tb`` ``test=workload`` and ``test=latency``
-     - pass in ``top-signoff-6``, with ``FIGURE correction_latency_cycles``
+     - pass in ``top-signoff-8``, with ``FIGURE correction_latency_cycles``
        148 at ``test=workload`` (L = 16) and 108 to 148 over the runs,
        against 190
    * - R5
@@ -89,7 +95,7 @@ the same run on ``signoff/ptc_chan.toml``.
        and the drift log at 0xA000. The map is in the interface
        specification.
      - ``ptc_top_tb`` ``test=config``
-     - pass in ``top-signoff-6``
+     - pass in ``top-signoff-8``
    * - R6
      - A zero averager state or a switched-off pilot makes C wrap or the
        reciprocal undefined.
@@ -98,7 +104,7 @@ the same run on ``signoff/ptc_chan.toml``.
        saturates C to Q2.16, and keeps the channel's C when D is below
        ``THRESHOLD`` or 0, counting the event.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=pilots``
-     - pass in ``chan-signoff-7`` and ``top-signoff-6``
+     - pass in ``chan-signoff-9`` and ``top-signoff-8``
    * - R7
      - ``ctl_sync`` mid-period leaves partial sums, stale history and
        channels out of step.
@@ -108,7 +114,7 @@ the same run on ``signoff/ptc_chan.toml``.
        drops the open period without a dump, loads the averager and empties
        the history.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``
-     - pass in ``chan-signoff-7`` and ``top-signoff-6``
+     - pass in ``chan-signoff-9`` and ``top-signoff-8``
    * - R8
      - Edge SRAMs leave outline points over 150 um from a spare group.
      - medium
@@ -119,10 +125,10 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``flow/checks/spare_coverage.tcl`` (``make check-chan-physical``,
        ``make check-top-physical``)
      - pass. Partition: 90 groups, 3.01% of its logic area, farthest core
-       point 130.2 um from a spare cell. Top: 129 groups, 6.46% of its logic
-       area, farthest core point outside the partitions 140.1 um
-       (``make check-chan-physical``, ``make check-top-physical`` in
-       ``signoff-clean-3``).
+       point 130.5 um from a spare cell. Top: 129 groups, 6.46% of its logic
+       area, farthest core point outside the partitions 140.1 um in
+       ``signoff-clean-3`` (``make check-chan-physical``,
+       ``make check-top-physical``).
    * - R9
      - Neither level measures the drop along the partition's TopMetal1.
      - medium
@@ -130,10 +136,10 @@ the same run on ``signoff/ptc_chan.toml``.
        (``flow/ptc_chan/2_3_pdn.tcl``). Each level is allowed 0.8% at the
        workload.
      - ``signoff`` ``ir`` at both levels
-     - pass. Partition 0.411% (VDD) and 0.356% (VSS) at the workload
-       (``chan-signoff-7``). Top 0.509% (VDD) and 0.679% (VSS), and 1.15% and
-       1.29% at 1.25 x with the partition's, against 2.0%
-       (``top-signoff-6``).
+     - pass. Partition 0.378% (VDD) and 0.358% (VSS) at the workload
+       (``chan-signoff-9``). Top 0.491% (VDD) and 0.660% (VSS), and 1.09% and
+       1.27% at 1.25 x with the partition's, against 2.0%
+       (``top-signoff-8``).
    * - R10
      - The widths of SRAM, halo and east column exceed the partition and the
        top region.
@@ -144,11 +150,11 @@ the same run on ``signoff/ptc_chan.toml``.
        fit.
      - ``flow/ptc_chan/2_1_floorplan.tcl``, ``flow/ptc_top/2_1_floorplan.tcl``,
        ``flow/checks/floorplan_widths.tcl``
-     - pass. Partition: outline 1,376.16 x 1,239.84 um. Top: region
-       912.00 um wide, channels and east strip 19.68 um, strips 18.90 um,
-       die 6,515.04 x 1,277.64 um, aspect 5.10
-       (``make check-top-physical``, floorplan widths, in
-       ``signoff-clean-3``).
+     - partition: pass, outline 1,373.28 x 1,243.62 um
+       (``make check-chan-physical``, floorplan widths). Top: the floorplan
+       stage fits region 904.32 um wide, channels and east strip 19.68 um,
+       strips 18.90 um, die 6,495.84 x 1,281.42 um, aspect 5.07. The top's
+       check passed in ``signoff-clean-3``.
    * - S1
      - Restarts at an arbitrary sample rotate the two pilots against each
        other by 2 pi x 2n / 16 (pilots in bins 3 and 5, L = 16). At n = 4
@@ -159,7 +165,7 @@ the same run on ``signoff/ptc_chan.toml``.
        restarts.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``, model test
        ``test_pilot_phases_same_after_every_restart``
-     - pass in ``chan-signoff-7`` and ``top-signoff-6``, and the model test
+     - pass in ``chan-signoff-9`` and ``top-signoff-8``, and the model test
        at commit ``19b4d8c``
    * - S2
      - A 128-bit log record read as four words can be overwritten between
@@ -168,7 +174,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - In ``ptc_log`` a read of word 0 copies words 1 to 3 of the record
        into a holding register, and reads of words 1 to 3 return them.
      - ``ptc_top_tb`` ``test=log``
-     - pass in ``top-signoff-6``
+     - pass in ``top-signoff-8``
    * - M1
      - Mutant 22 of ``ptc_chan`` (``rtl/ptc_fir.sv`` line 285) moves the
        lower limit of the FIR output from -2^23 to -2^22, and no run
@@ -182,7 +188,7 @@ the same run on ``signoff/ptc_chan.toml``.
        The mutant shows only for y <= -2^22 - 1. ``test=saturate`` drives
        y to -2^22.
      - ``ptc_chan_tb`` ``test=saturate``, mutants of ``function_chan``
-     - survivor 22 in ``function_chan``, as expected
+     - survivor 22 in the mutants of ``chan-signoff-9``, as expected
    * - M2
      - Mutant 27 of ``ptc_top`` (``rtl/ptc_link_up.sv`` line 81) counts a
        pilot pair that finds the queue full as 3 dropped beats instead of
@@ -197,8 +203,8 @@ the same run on ``signoff/ptc_chan.toml``.
        places. ``ptc_chan_tb`` ``test=overflow``, outside the
        specification's limits, catches the mutant.
      - ``ptc_chan_tb`` ``test=overflow``, mutants of ``function_top``
-     - survivor 27 in ``function_top``, as expected. A copy of the RTL with
-       the mutant fails ``ptc_chan_tb`` ``test=overflow``.
+     - survivor 27 in the mutants of ``top-signoff-8``, as expected. A copy
+       of the RTL with the mutant fails ``ptc_chan_tb`` ``test=overflow``.
    * - M3
      - Mutant 109 of ``ptc_top`` (``rtl/ptc_link_up.sv`` line 124) writes
        queue entry 3 in every cycle that the write pointer is on it. That
@@ -210,8 +216,9 @@ the same run on ``signoff/ptc_chan.toml``.
        that the queue fills with both pointers on entry 3, and catches the
        mutant.
      - ``ptc_chan_tb`` ``test=overflow``, mutants of ``function_top``
-     - survivor 109 in ``function_top``, as expected. A copy of the RTL
-       with the mutant fails ``ptc_chan_tb`` ``test=overflow``.
+     - survivor 109 in the mutants of ``top-signoff-8``, as expected. A
+       copy of the RTL with the mutant fails ``ptc_chan_tb``
+       ``test=overflow``.
    * - F1
      - The partition's abstract carries no antenna data, so the top's repair
        and sign-off can't see the gates behind its inputs, and the kit's deck
@@ -228,11 +235,12 @@ the same run on ``signoff/ptc_chan.toml``.
        ``make check-top-antenna`` (the kit's deck as shipped);
        ``check_input_pins`` in the partition's stages
      - partition: sign-off ``antenna`` and the kit's deck pass
-       (``chan-signoff-7``, ``make check-chan-antenna``: 0 polygons), 148
-       inputs each on one buffer within 23.6 um of its pin. Top: sign-off
-       ``antenna`` passes with no note on the partitions' inputs
-       (``top-signoff-6``), and the kit's deck on the merged GDS marks
-       nothing (0 polygons) (``make check-top-antenna``).
+       (``chan-signoff-9``, ``make check-chan-antenna``: 0 polygons), 148
+       inputs each on one buffer within 29.6 um of its pin.
+       Top: sign-off ``antenna`` passes with no note on the partitions'
+       inputs (``top-signoff-8``). The kit's deck on the merged GDS marked
+       nothing (0 polygons) in ``signoff-clean-3`` (``make
+       check-top-antenna``).
    * - F2
      - The partition's tree is 1,904 ``sg13g2_buf_16`` (89,082 um2), with
        2.35 to 2.67 ns of insertion and 0.327 ns of skew at the slow corner.
@@ -244,18 +252,18 @@ the same run on ``signoff/ptc_chan.toml``.
        global route; after the ECO rounds a clock balance round resizes tree
        buffers on the routed, extracted tree (``runs/chan-trunk-trial.rst``).
        The project's clock check takes the targets as its bounds.
-     - ``make check-chan-physical`` (clock tree, both corners and modes),
-       ``signoff-clean-3``
-     - pass over the 4,390 flop and SRAM clock pins on sign-off's parasitics
-       (``chan-signoff-6``): 1.390 to 1.599 ns and 0.209 ns of skew at slow,
-       0.517 to 0.644 ns and 0.127 ns at fast; tree cells 19,327 um2 against
-       89,082 (22%); clock network power at the workload 5.74 mW against
-       18.65 mW, the partition 35.1 against 48.2 mW (sign-off's figures).
-       Open: sign-off's own ``clock_skew_ns`` reads 0.377 ns, since it also
-       counts the 12 lockup latches at the edge that opens them, and the
-       latch at the end of chain 1, alone on its leaf, arrives at 1.146 ns;
-       the balance counts edge-triggered pins only (``signoff/pending``,
-       ``chan_clock_tree``).
+     - ``make check-chan-physical`` (clock tree, both corners and modes)
+     - fail. The fix no longer holds the tree to its targets. Over the 4,390
+       flop and SRAM clock pins on sign-off's parasitics the project's clock
+       check reads 1.495 to 1.828 ns and 0.334 ns of skew at slow, over both
+       bounds (1.8 and 0.25 ns), in both modes. The fast corner passes with
+       0.617 to 0.753 ns and 0.136 ns. The clock balance round found no
+       buffer size that narrows the spread and changed nothing. Sign-off's
+       ``clock_skew_ns`` reads 0.418 ns with the 12 lockup latches
+       (``chan-signoff-9``, ``signoff/pending`` ``chan_clock_tree``). Tree
+       cells 19,115 um2 against 89,082 (21%), clock network power at the
+       workload 6.05 mW against 18.65 mW, the partition 35.46 against
+       48.2 mW (``chan-signoff-9``).
    * - F3
      - The top's tree was balanced on placement estimates that put ``clk``'s
        tree 0.6 ns longer than extraction did, so the partitions' registers
@@ -267,14 +275,16 @@ the same run on ``signoff/ptc_chan.toml``.
        latency, the ECO rounds trim each group's root chain on the routed
        parasitics, and the clock check fails when two group means differ by
        more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-3``
-     - pass: the group means lie within 0.081 ns at the slow corner on
-       sign-off's parasitics (``u_chan1`` 3.821, ``aclk`` 3.820, ``u_chan0``
-       3.796, ``clk`` 3.779, ``u_chan2`` 3.773, ``u_chan3`` 3.740 ns;
-       ``make check-top-physical`` in ``signoff-clean-3``). The extra hold uncertainty stays
-       in the repair at global route only, where the estimates put ``clk``'s
-       flops 0.37 ns, ``aclk``'s 0.14 ns and the partitions 0.11 to 0.33 ns
-       later than the routed extraction (``signoff-clean-2``, stages
+     - ``make check-top-physical`` (clock tree, slow)
+     - pass in ``signoff-clean-3``: the group means within 0.081 ns at the
+       slow corner on sign-off's parasitics (``make check-top-physical``).
+       In ``signoff-clean-5``, after the second ECO round on the routed
+       parasitics, they lie within 0.110 ns (``u_chan2`` 3.692, ``clk``
+       3.681, ``u_chan3`` 3.661, ``u_chan1`` 3.617, ``aclk`` 3.615,
+       ``u_chan0`` 3.582 ns; stage ``5_4_eco``). The extra hold
+       uncertainty stays in the repair at global route only, where the
+       estimates put ``clk``'s flops 0.39 ns, ``aclk``'s 0.17 ns and the
+       partitions 0.14 to 0.37 ns later than the routed extraction (stages
        ``5_1b_repair`` and ``5_3_eco``). The ECO rounds repair hold on the
        routed parasitics without it.
    * - F4
@@ -285,10 +295,11 @@ the same run on ``signoff/ptc_chan.toml``.
        18.90 um strips, the beam pins over a column west of ``u_log1``.
      - sign-off ``goals`` (``die_area_um2``), ``make check-top-physical``
        (floorplan widths)
-     - die 6,515.04 x 1,277.64 um (8,323,876 um2) within its goal,
-       channels 19.68 um, aspect 5.10, no global-route overflow
-       (``top-signoff-6`` goals, ``signoff-clean-3``). The row in
-       ``signoff/pending`` is gone.
+     - die 6,495.84 x 1,281.42 um (8,323,899 um2), channels 19.68 um,
+       aspect 5.07, no global-route overflow. The die lies under the new
+       window of 8,745,000 to 9,076,000 um2, which assumes partitions within
+       their own window (``signoff/pending``,
+       ``ptc_top:goals:die_area_um2``).
    * - F5
      - The partition's ECO stage was unused: its incremental route stopped on
        stale wires, and a full reroute lost 1.1 ns.
@@ -297,14 +308,14 @@ the same run on ``signoff/ptc_chan.toml``.
        of its own, routing only the nets they change
        (``flow/common/eco.tcl``).
      - ``chan-route-6`` rounds ``5_3_eco`` and ``5_4_eco``
-     - partition (``signoff-clean-3``): the first ECO round routed 34
-       nets again (12 scan-out gates, hold buffers, one resize), the second
-       and third found nothing to change, and the clock balance round
-       resized four tree buffers and routed 7 nets again. Top: round 1
-       routed 34 nets again, round 2 none; setup +0.304 ns and hold
-       +0.071 ns at sign-off's scaling after round 2. In ``signoff-clean-2``
-       (the previous tree) the partition's rounds routed 545, 64 and 4
-       nets and its clock balance round 77.
+     - partition: the first ECO round routed 37 nets again (12 scan-out
+       gates, 2 buffers of the design repair, 3 resizes), the second and
+       third found nothing to change, and the clock balance round resized no
+       tree buffer and routed no net. Top: round 1 routed 35 nets again,
+       round 2 routed 4; setup +0.226 ns and hold +0.071 ns at sign-off's
+       scaling after round 2. In ``signoff-clean-2`` (the previous tree) the
+       partition's rounds routed 545, 64 and 4 nets and its clock balance
+       round 77.
    * - F6
      - No one target rebuilt both levels and ran sign-off and the project's
        scripts, and no four-state check of the final netlists existed.
@@ -312,20 +323,15 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make signoff`` (``flow/signoff.sh``) and the four-state check
        (``tests/xprop/xprop.sh``, seen to fail on an unreset flop).
      - ``make check-chan-xprop``, ``make check-top-xprop``
-     - ``make signoff`` of ``signoff-clean-2``: PASS in one invocation
-       from an empty build folder at ``5fbda69``, with SIGNOFF PASS at both
-       levels and every project script passing (``runs/signoff-clean-2.rst``).
-       ``make signoff`` of ``signoff-clean-3`` at ``afd53dd``, the first
-       with the new partition tree: FAIL on sign-off's ``record`` at both
-       levels (figures recorded for the previous tree) and ``levels`` at the
-       top, every other check and every project script passing; the record
-       was renewed on the same databases (``runs/signoff-clean-3.rst``).
-       ``make signoff`` of ``signoff-clean-4`` at ``3c917af``: PASS in one
-       invocation, with SIGNOFF PASS at both levels (``chan-signoff-8``,
-       ``top-signoff-7``) and every project script passing, on databases
-       equal to ``signoff-clean-3``'s (``runs/signoff-clean-4.rst``). The
-       four-state check passes on both final netlists and fails on a copy
-       with an unreset ``s_axi_bvalid`` flop (``tests/xprop/xprop_fail.sh``).
+     - ``make signoff`` of ``signoff-clean-5`` fails. ``chan-signoff-9``
+       fails on ``drc``, ``electrical``, ``goals`` and ``record``,
+       ``top-signoff-8`` stops with an error on ``lvs``, and the partition's
+       physical checks fail on the clock tree and utilisation. The last
+       whole pass is ``signoff-clean-4`` at ``3c917af`` (``chan-signoff-8``,
+       ``top-signoff-7``). The four-state check passes on the partition's
+       final netlist, and on the top's in ``signoff-clean-4``. It fails on a
+       copy of the top's with an unreset ``s_axi_bvalid`` flop
+       (``tests/xprop/xprop_fail.sh``).
    * - F7
      - The top bench's reset run did not reach the statement of work's cases
        (minimum length in mid-traffic, random start, each cycle of a bridge
@@ -335,7 +341,8 @@ the same run on ``signoff/ptc_chan.toml``.
        random start states on every run but the workload.
      - ``function_chan``, ``function_top``
      - pass: 12 runs at the partition, 12 at the top, lines and branches
-       100 / 100% and 100 / 99.0%
+       100 / 100% (``chan-signoff-9``). The top's coverage passes
+       (``top-signoff-8``).
    * - F8
      - Run records and the README did not say which run decided what, and
        utilisation was checked against a band instead of the locked goal.
@@ -346,9 +353,11 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``runs/chan-route-7.rst``, ``runs/top-route-19.rst``,
        ``runs/signoff-clean-1.rst``, ``runs/signoff-clean-2.rst``,
        ``runs/chan-trunk-trial.rst``, ``runs/signoff-clean-3.rst``;
-       utilisation by the locked definition 56.03% (partition) and 56.08%
-       (top) in ``signoff-clean-3``, each die within its goal
-       (``make check-chan-physical``, ``make check-top-physical``).
+       utilisation by the locked definition 56.11% at the partition, whose
+       die (1,707,838 um2) lies under the new window of 1,804,000 to
+       1,873,000 um2, so the check fails (``make check-chan-physical``).
+       The top's die also lies under its new window. The top read 56.08%
+       in ``signoff-clean-3``.
    * - F9
      - The beam stream's wires run 250 to 450 um up the beam column to their
        port buffers (``sg13g2_buf_1``) under the pins, and the antenna ratio
@@ -358,11 +367,10 @@ the same run on ``signoff/ptc_chan.toml``.
      - The beam port buffers are ``sg13g2_buf_4`` beside the registers that
        drive them, so the long wire hangs on a buffer's output and the pin.
      - ``top-route-19``, ``top-route-20``, sign-off ``antenna``
-     - antenna nets at global route 58, none after the repair there; after
-       detailed routing 6, then 1, and none after three rounds
-       (``signoff-clean-3``); sign-off ``antenna`` passes
-       (``top-signoff-6``). The beam stream's inputs had set the count in
-       ``top-route-19`` and ``top-route-20``.
+     - antenna nets at global route 56, none after the repair there; after
+       detailed routing 7, and none after one round; sign-off ``antenna``
+       passes (``top-signoff-8``). The beam stream's inputs had set the
+       count in ``top-route-19`` and ``top-route-20``.
    * - F10
      - The top region draws its current over up to 1,000 um of TopMetal1
        from the bus, and its drop at the workload was 1.03% on VSS and
@@ -370,9 +378,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - high
      - A second set of TopMetal1 pairs over the region and 20 um VSS stubs
        (``flow/ptc_top/2_3_pdn.tcl``).
-     - sign-off ``ir`` (``top20_check``, ``top-signoff-6``)
-     - pass: 0.679% (VSS) and 0.509% (VDD) at the workload with the
-       partitions' power (``top-signoff-6``), against 1.03% and 0.86% on the
+     - sign-off ``ir`` (``top20_check``, ``top-signoff-8``)
+     - pass: 0.660% (VSS) and 0.491% (VDD) at the workload with the
+       partitions' power (``top-signoff-8``), against 1.03% and 0.86% on the
        earlier grid without it (``top20_check``)
    * - F11
      - On the routed top, the flops behind ``u_beam``'s slot 2 gate came
@@ -382,9 +390,11 @@ the same run on ``signoff/ptc_chan.toml``.
      - Each clock gate's delay chain gives up or gains whole buffers toward
        the mean in the top's ECO rounds (``flow/ptc_top/5_3_eco.tcl``).
      - ``make check-top-physical`` (clock tree)
-     - pass: ``clk`` skew 0.263 ns at the slow corner and 0.097 ns at the
-       fast one (``make check-top-physical`` in ``signoff-clean-3``);
-       sign-off's ``clocks`` pass
+     - pass in ``signoff-clean-3``: ``clk`` skew 0.263 ns at the slow
+       corner and 0.097 ns at the fast one (``make check-top-physical``).
+       In ``signoff-clean-5``, after the second ECO round on the routed
+       parasitics, 0.267 ns and 0.100 ns (stage ``5_4_eco``), and sign-off's
+       ``clocks`` pass (``top-signoff-8``).
    * - F12
      - With ``ctl_run`` = 1 and L = 18, ``ctl_sync`` sampled at edge 1632
        (restart sample n = 1643) and again at 1642 (n - 1) gave a second
@@ -437,7 +447,9 @@ the same run on ``signoff/ptc_chan.toml``.
        (``make check-top-drc-merged``); the same rules on the TopMetal2
        layer of the layout at ``0407d17`` (``tests/flow/tm2_layer.sh``)
      - TopMetal2 layer of ``signoff-clean-5``: no TM2Fil.c marker,
-       against 436 for ``0407d17``. @@MERGEDROW
+       against 436 for ``0407d17``. The merged GDS of
+       ``signoff-clean-5``: no marker in 608 rules (``make
+       check-top-drc-merged``)
    * - F15
      - The top removed its TopMetal2 fill only where it overlapped a
        partition, and its fill column in the channel west of ``u_chan3``
@@ -461,15 +473,18 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-top-drc-merged``, ``tests/flow/merged_drc_fail.sh``
      - the check fails the demonstration's GDS on TM2Fil.c and
        TM2Fil.b and passes it at 3.0 um (``tests/flow/merged_drc_fail.sh``).
-       @@MERGEDROW
+       On the merged GDS of ``signoff-clean-5``: no marker in 608 rules
+       between or within the levels, and 4,608 off-grid Metal1 pin markers
+       inside the kit's SRAM layouts, listed apart
    * - P1
      - The north strip goes back to 18.90 um, the width at which a trial
        global route of the first floorplan overflowed, with the same 29 nets.
      - high
      - The strip stays at 18.90 um, proved by global route of the chosen
        outline before detailed routing.
-     - global route of ``signoff-clean-3``
-     - no overflow at global route in ``signoff-clean-3``
+     - global route of ``signoff-clean-5``
+     - no overflow at global route (0 overflowing gcells after the repair
+       there)
    * - P2
      - The beam stream's output budget counts 4.455 ns from the clock pin and
        leaves out the tree's insertion and OCV.
@@ -477,8 +492,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - No change. Port budgets count from the mean clock arrival at the
        registers, as sign-off defines them, and the port registers are
        timed with propagated clocks and 5% OCV.
-     - sign-off ``slack`` output setup, ``top-signoff-6``
-     - pass: sign-off ``slack`` at every corner in both modes, beam outputs included (``top-signoff-6``)
+     - sign-off ``slack`` output setup, ``top-signoff-8``
+     - pass: sign-off ``slack`` at every corner in both modes, beam outputs
+       included (``top-signoff-8``)
    * - P3
      - The trunk reaches the four partitions with 0.4 to 1.75 ns of latency
        and ``aclk`` has no target, so aclk-to-clk paths fail hold and the
@@ -488,11 +504,13 @@ the same run on ``signoff/ptc_chan.toml``.
        registers, with the partition's own latency from its timing view, and
        pads ``aclk`` to ``clk``. The clock check fails when two group means
        differ by more than 0.15 ns.
-     - ``make check-top-physical`` (clock tree, slow), ``signoff-clean-3``
-     - pass: the group means lie within 0.081 ns at the slow corner on
-       sign-off's parasitics (``u_chan1`` 3.821, ``aclk`` 3.820, ``u_chan0``
-       3.796, ``clk`` 3.779, ``u_chan2`` 3.773, ``u_chan3`` 3.740 ns;
-       ``make check-top-physical`` in ``signoff-clean-3``).
+     - ``make check-top-physical`` (clock tree, slow)
+     - pass in ``signoff-clean-3``: the group means within 0.081 ns at the
+       slow corner on sign-off's parasitics (``make check-top-physical``).
+       In ``signoff-clean-5``, after the second ECO round on the routed
+       parasitics, they lie within 0.110 ns (``u_chan2`` 3.692, ``clk``
+       3.681, ``u_chan3`` 3.661, ``u_chan1`` 3.617, ``aclk`` 3.615,
+       ``u_chan0`` 3.582 ns; stage ``5_4_eco``).
    * - P4
      - No chip tap can be joined from the north edge: every tap lies behind
        a TopMetal2 line of the other net.
@@ -503,34 +521,36 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``flow/ptc_top/2_3_pdn.tcl`` tap check (fails on a moved tap,
        ``tests/flow/supply_taps_fail.sh``), sign-off ``lvs`` and ``ir``,
        ``make check-top-physical`` (taps)
-     - the stage's tap check passes in ``signoff-clean-3``; sign-off
-       ``lvs`` and ``ir`` pass (``top-signoff-6``); the taps carry 29.5 to
-       30.8 mA (VDD) and 13.8 to 46.3 mA (VSS) and add up to the rail's
-       148.9 mA (``make check-top-taps``)
+     - the stage's tap check passes. Sign-off ``ir`` passes, but ``lvs``
+       stops with an error (``top-signoff-8``), since no signed-off run of
+       ``ptc_chan`` shows the partition clean. In its IR solution the taps
+       carry 29.8 to 30.3 mA (VDD) and 14.0 to 45.9 mA (VSS) and add up to
+       the rail's 149.55 mA (the script of ``make check-top-taps``).
    * - P5
      - The two north-strip TopMetal2 lines sit over rails of one net, so one
        of them has no rail of its own beneath it.
      - low
      - None. pdngen joins each line to its own net's straps, and the grid
        check passes.
-     - sign-off ``grid``, ``top-signoff-6``
-     - pass (``top-signoff-6``)
+     - sign-off ``grid``, ``top-signoff-8``
+     - pass (``top-signoff-8``)
    * - P6
      - The IR shares of 1.0% a level at 1.25 x add up to 2.0%, not under it.
      - low
      - The sum is measured, not only budgeted.
      - sign-off ``ir`` at both levels
-     - pass: partition 0.411% (VDD) and 0.356% (VSS), top 0.509% and
-       0.679%, sums at 1.25 x 1.15% and 1.29% against 2.0%
-       (``chan-signoff-7``, ``top-signoff-6``)
+     - pass: partition 0.378% (VDD) and 0.358% (VSS), top 0.491% and
+       0.660%, sums at 1.25 x 1.09% and 1.27% against 2.0%
+       (``chan-signoff-9``, ``top-signoff-8``)
    * - P7
      - The plan's top utilisation counts the die's margin rows as core.
      - medium
      - The utilisation check counts the core outside the partitions, as the
        locked definition does; the die meets its area goal.
      - ``make check-top-physical`` (utilisation)
-     - pass: 56.08% by the locked definition against 54%, the die within
-       its goal (``make check-top-physical`` in ``signoff-clean-3``)
+     - pass in ``signoff-clean-3``: 56.08% by the locked definition against
+       54%. The die of ``signoff-clean-5`` (8,323,899 um2) lies under the
+       new window of 8,745,000 to 9,076,000 um2.
    * - P8
      - Points on a channel's centre line and at the core's north-east corner
        can lie over 150 um from every spare group.
@@ -538,8 +558,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - The spare check measures every core point of the top, channels and
        strips included, with the partitions' groups.
      - ``make check-top-physical`` (spare coverage)
-     - pass: 129 groups, farthest core point 140.1 um from a spare cell
-       (``make check-top-physical``)
+     - pass in ``signoff-clean-3``: 129 groups, farthest core point
+       140.1 um from a spare cell (``make check-top-physical``). The spare
+       stage of ``signoff-clean-5`` placed 129 groups again.
    * - P9
      - A correction that arrives while the shared multiplier forms its four
        products would mix two corrections in one output.
@@ -562,7 +583,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - No RTL change: the dump registers hold the period's sums until the
        next dump. The specification now says so.
      - ``ptc_chan_tb`` ``test=pilots``
-     - pass in ``chan-signoff-7``
+     - pass in ``chan-signoff-9``
    * - P11
      - The outcome of ``ctl_run`` falling during an averager update is not
        specified.
@@ -570,4 +591,4 @@ the same run on ``signoff/ptc_chan.toml``.
      - The specification states that an update that has started completes
        and its message leaves.
      - ``ptc_chan_tb`` ``test=restart``
-     - pass in ``chan-signoff-7``
+     - pass in ``chan-signoff-9``

@@ -11,19 +11,22 @@ are given in the interface specification and the behaviour behind them in
 the specification.
 
 Every figure in these notes comes from the databases of the build
-``signoff-clean-3`` (``make signoff`` from an empty build folder, RTL
-``dac4e43``) and its sign-off runs ``chan-signoff-6`` and ``top-signoff-5``
-(inside ``make signoff``; on the same databases ``chan-signoff-7`` and
-``top-signoff-6`` give SIGNOFF PASS with the renewed record), unless a run or
-database is named beside it. The build ``signoff-clean-4`` rebuilt the same
-databases byte for byte and passed ``make signoff`` whole.
+``signoff-clean-5`` (``make signoff`` of RTL ``e83864f`` with the flow of
+``5c5e71d``), its sign-off runs ``chan-signoff-9`` and ``top-signoff-8`` and
+the project's checks inside ``make signoff``, unless a run or database is
+named beside it. Neither level of this build is signed off.
+``chan-signoff-9`` fails on ``drc`` (64 NW.b1 markers above ``u_fir_hist``),
+``electrical`` (one net of ``u_mixer`` over the slew limit at the slow
+corner), ``goals`` (die area under its window) and ``record``, and
+``top-signoff-8`` stops with an error on ``lvs``, since no signed-off run
+shows ``ptc_chan`` clean.
 
 Outline and pins
 ----------------
 
-The die is 6,515.04 x 1,277.64 um (8,323,876 um2, aspect 5.10). From the
-west it holds the top region (912.00 um wide) with the two logs, then
-``u_chan0`` to ``u_chan3`` in a row, each 1,376.16 x 1,239.84 um. A channel
+The die is 6,495.84 x 1,281.42 um (8,323,899 um2, aspect 5.07). From the
+west it holds the top region (904.32 um wide) with the two logs, then
+``u_chan0`` to ``u_chan3`` in a row, each 1,373.28 x 1,243.62 um. A channel
 of 19.68 um lies west of each partition, and a strip of the same width east
 of ``u_chan3``. Strips of top-level rows, 18.90 um high, run along the north
 and south edges.
@@ -31,7 +34,7 @@ and south edges.
 The boxes and pin spans below are read from the top's final database
 (``build/ptc_top/final.odb``). In the GDS, the NWell and pSD shapes of the
 cells at the ends of the rows reach up to 0.24 um beyond the west and east
-edges of the die (bounding box -0.24 to 6,515.28 um), so the chip must keep
+edges of the die (bounding box -0.24 to 6,496.08 um), so the chip must keep
 the block's neighbours that far clear on those layers. Everything else lies
 inside the die.
 
@@ -41,17 +44,17 @@ inside the die.
    * - instance
      - box (um)
    * - ``u_chan0``
-     - (931.68, 18.90) to (2,307.84, 1,258.74)
+     - (924.00, 18.90) to (2,297.28, 1,262.52)
    * - ``u_chan1``
-     - (2,327.52, 18.90) to (3,703.68, 1,258.74)
+     - (2,316.96, 18.90) to (3,690.24, 1,262.52)
    * - ``u_chan2``
-     - (3,723.36, 18.90) to (5,099.52, 1,258.74)
+     - (3,709.92, 18.90) to (5,083.20, 1,262.52)
    * - ``u_chan3``
-     - (5,119.20, 18.90) to (6,495.36, 1,258.74)
+     - (5,102.88, 18.90) to (6,476.16, 1,262.52)
    * - ``u_log0`` (MX)
      - (20.16, 13.00) to (804.64, 204.34)
    * - ``u_log1`` (R0)
-     - (107.52, 1,073.30) to (892.00, 1,264.64)
+     - (99.84, 1,077.08) to (884.32, 1,268.42)
 
 Signal pins are 0.20 um wide and sit on three edges. The east edge has
 none. The span is measured along the edge, x on the north and south edges
@@ -68,111 +71,111 @@ and y on the west edge. The supply taps are also on the north edge (section
    * - ``adc0_data[13:0]``
      - south
      - Metal2
-     - 1,554.14 to 1,579.30
+     - 1,546.46 to 1,571.62
    * - ``adc1_data[13:0]``
      - south
      - Metal2
-     - 2,949.98 to 2,975.14
+     - 2,939.42 to 2,964.58
    * - ``clk``
      - south
      - Metal2
-     - 3,257.66 to 3,257.86
+     - 3,248.06 to 3,248.26
    * - ``adc2_data[13:0]``
      - south
      - Metal2
-     - 4,345.82 to 4,370.98
+     - 4,332.38 to 4,357.54
    * - ``adc3_data[13:0]``
      - south
      - Metal2
-     - 5,741.66 to 5,766.82
+     - 5,725.34 to 5,750.50
    * - ``s_axi_rresp[1:0]``
      - west
      - Metal3
-     - 264.92 to 616.66
+     - 264.92 to 648.16
    * - ``scan_out[13:0]``
      - west
      - Metal3
-     - 266.18 to 1,012.30
+     - 266.18 to 1,016.08
    * - ``s_axi_bresp[1:0]``
      - west
      - Metal3
-     - 268.70 to 595.24
-   * - ``s_axi_wready``
+     - 268.70 to 672.10
+   * - ``aclk``
      - west
      - Metal3
-     - 569.84
-   * - ``s_axi_rdata[31:0]``
-     - west
-     - Metal3
-     - 571.10 to 692.26
-   * - ``s_axi_wdata[31:0]``
-     - west
-     - Metal3
-     - 572.36 to 707.38
-   * - ``s_axi_awaddr[15:0]``
-     - west
-     - Metal3
-     - 574.88 to 975.76
+     - 571.10
    * - ``s_axi_araddr[15:0]``
      - west
      - Metal3
-     - 576.14 to 982.06
-   * - ``s_axi_awready``
+     - 572.36 to 985.84
+   * - ``s_axi_awaddr[15:0]``
      - west
      - Metal3
-     - 581.18
+     - 573.62 to 979.54
+   * - ``s_axi_wdata[31:0]``
+     - west
+     - Metal3
+     - 574.88 to 709.90
+   * - ``s_axi_rdata[31:0]``
+     - west
+     - Metal3
+     - 576.14 to 697.30
+   * - ``s_axi_awvalid``, ``s_axi_arvalid``
+     - west
+     - Metal3
+     - 583.70, 584.96
    * - ``s_axi_wstrb[3:0]``
      - west
      - Metal3
-     - 584.96 to 696.04
-   * - ``irq``, ``s_axi_bready``, ``s_axi_arvalid``
+     - 587.48 to 707.38
+   * - ``s_axi_rvalid``, ``s_axi_awready``, ``s_axi_wready``
      - west
      - Metal3
-     - 603.86, 625.28, 630.32
-   * - ``rst_n``, ``s_axi_rvalid``, ``s_axi_arready``
+     - 591.26, 597.56, 607.64
+   * - ``s_axi_bready``, ``s_axi_bvalid``, ``irq``
      - west
      - Metal3
-     - 640.40, 644.18, 654.26
-   * - ``s_axi_awvalid``, ``s_axi_bvalid``
+     - 621.50, 629.06, 630.32
+   * - ``s_axi_arready``, ``rst_n``
      - west
      - Metal3
-     - 670.64, 673.16
-   * - ``s_axi_rready``, ``s_axi_wvalid``, ``aclk``
+     - 635.36, 641.66
+   * - ``s_axi_rready``, ``s_axi_wvalid``
      - west
      - Metal3
-     - 693.32, 704.66, 708.44
+     - 698.36, 703.40
    * - ``test_mode``
      - west
      - Metal3
-     - 965.48
+     - 969.26
    * - ``scan_in[13:0]``
      - west
      - Metal3
-     - 966.74 to 1,011.04
+     - 970.52 to 1,014.82
    * - ``scan_en``
      - west
      - Metal3
-     - 969.26
+     - 973.04
    * - ``s_axi_awprot[2:0]``, ``s_axi_arprot[2:0]``
      - west
      - Metal3
-     - 970.52 to 979.54
+     - 974.30 to 983.32
    * - ``beam_tdata[191:0]``
      - north
-     - Metal2 (111 bits), Metal4 (81 bits)
-     - 1.82 to 107.62
+     - Metal2 (103 bits), Metal4 (89 bits)
+     - 1.82 to 99.94
    * - ``beam_tready``, ``beam_tvalid``
      - north
      - Metal4
-     - 44.06, 84.38
+     - 57.50, 99.74
 
 Where a row lists single pins, each is given by its lower coordinate. Every
 ADC bus lies under the ``adc_data`` pins of its partition, one track
 (0.48 um) to the west, and ``clk`` is at the middle of the south edge. The
 west pins lie between the two logs' halos, 20 um clear of each
-(y = 264.34 to 1,013.30 um). The beam stream leaves on the north edge over
+(y = 264.34 to 1,017.08 um). The beam stream leaves on the north edge over
 the beam column west of ``u_log1`` and the log's west halo (x = 0 to
-107.52 um).
+99.84 um).
 
 The list is printed by ``flow/common/pin_report.tcl``, together with the
 TopMetal2 shapes, the placement blockages and the macros::
@@ -197,7 +200,7 @@ TopMetal2 carries the block's supply and fill only:
 - the ten supply taps, stubs from the bus to the north edge (section
   "Supply")
 - two lines of about 4.8 um in the south strip, VSS at y = 3.62 to 8.38 um
-  and VDD at 11.62 to 16.38 um, from about x = 916 um to 6,508 um (placed
+  and VDD at 11.62 to 16.38 um, from about x = 909 um to 6,489 um (final
   database)
 - fill in the top region, channels and strips, 3.0 um clear of every
   partition outline, and in each partition 3.0 um clear of the bus and of
@@ -226,10 +229,10 @@ The chip supplies the block at ten taps on TopMetal2, five for each net
 (``flow/ptc_top/2_3_pdn.tcl``, section TAPS). TopMetal2 is the kit's top
 metal, so each tap is a stub of its own net that runs from its bus line
 north to the die edge. The tap's pin is the stub's northern 10 um, at
-y = 1,267.64 to 1,277.64 um. The VDD stubs are 20 um wide and start at the
-VDD bus (y = 1,229.74 um), one over the middle of the top region and one
+y = 1,271.42 to 1,281.42 um. The VDD stubs are 20 um wide and start at the
+VDD bus (y = 1,233.52 um), one over the middle of the top region and one
 over the middle of each partition. The VSS stubs are also 20 um wide and
-start at the VSS bus (y = 1,204.74 um), one over the middle of each channel
+start at the VSS bus (y = 1,208.52 um), one over the middle of each channel
 and one over the east strip, flush with the east edge. Where a stub crosses a TopMetal2 line of
 the other net, that line is cut 5 um clear on each side. The VSS stubs
 therefore cut the VDD bus into five pieces, one over the top region and one
@@ -242,20 +245,20 @@ over each partition, and each piece keeps the VDD tap above it.
      - VDD x (um)
      - VSS x (um)
    * - 1
-     - 446.00 to 466.00
-     - 911.84 to 931.84
+     - 442.16 to 462.16
+     - 904.16 to 924.16
    * - 2
-     - 1,609.76 to 1,629.76
-     - 2,307.68 to 2,327.68
+     - 1,600.64 to 1,620.64
+     - 2,297.12 to 2,317.12
    * - 3
-     - 3,005.60 to 3,025.60
-     - 3,703.52 to 3,723.52
+     - 2,993.60 to 3,013.60
+     - 3,690.08 to 3,710.08
    * - 4
-     - 4,401.44 to 4,421.44
-     - 5,099.36 to 5,119.36
+     - 4,386.56 to 4,406.56
+     - 5,083.04 to 5,103.04
    * - 5
-     - 5,797.28 to 5,817.28
-     - 6,495.04 to 6,515.04
+     - 5,779.52 to 5,799.52
+     - 6,475.84 to 6,495.84
 
 The chip's grid must join every one of the ten taps on TopMetal2 from the
 north edge, each with its own net and with a connection as wide as the tap.
@@ -263,10 +266,10 @@ Sign-off computes the block's drop with each tap an ideal source, and a tap
 left out moves current to its neighbours and raises the drop.
 
 At the workload (``test=workload``, typical corner, 1.2 V) the block draws
-148.92 mA a rail, the four partitions at their own run's power
+149.55 mA a rail, the four partitions at their own run's power
 included. Each tap's current below is the sum over the grid's resistors
 that leave the tap's shape in sign-off's static IR solution of
-``top-signoff-5`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
+``top-signoff-8`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
 five taps of a rail add up to its current (``make check-top-taps``). Taps
 are numbered from the west, as in the table above.
 
@@ -277,25 +280,25 @@ are numbered from the west, as in the table above.
      - VDD (mA)
      - VSS (mA)
    * - 1
-     - 30.80
-     - 46.34
+     - 30.31
+     - 45.90
    * - 2
-     - 29.62
-     - 29.69
+     - 29.87
+     - 29.98
    * - 3
-     - 29.49
-     - 29.57
+     - 29.78
+     - 29.85
    * - 4
-     - 29.50
-     - 29.50
+     - 29.78
+     - 29.78
    * - 5
-     - 29.53
-     - 13.81
+     - 29.80
+     - 14.04
 
 The first VSS tap, between the region and ``u_chan0``, carries the region's
 current and half of ``u_chan0``'s, and the last one, at the east edge, only
-half of ``u_chan3``'s. A tap carries at most 46.3 mA at the workload and
-57.9 mA at 1.25 times it.
+half of ``u_chan3``'s. A tap carries at most 45.9 mA at the workload and
+57.4 mA at 1.25 times it.
 
 The specification shares the IR-drop limit between the levels. Each level is
 allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
@@ -310,15 +313,15 @@ allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
      - sum at 1.25 x
      - left of 2.0%
    * - VDD
-     - 0.411%
-     - 0.509%
-     - 1.15%
-     - 0.85 points
+     - 0.378%
+     - 0.491%
+     - 1.09%
+     - 0.91 points
    * - VSS
-     - 0.356%
-     - 0.679%
-     - 1.29%
-     - 0.71 points
+     - 0.358%
+     - 0.660%
+     - 1.27%
+     - 0.73 points
 
 The partition's figure starts at its TopMetal1 supply pins and the top's at
 the taps. The chip's drop up to the taps comes on top of both.
@@ -335,9 +338,10 @@ beyond the uncertainty of 0.25 ns (setup) and 0.05 ns (hold) that every
 path carries for jitter.
 
 The worst paths between the clocks show what a phase error would take. The
-project's clock check times them on sign-off's layout and parasitics of
-``top-signoff-5`` with the functional constraints and propagated clocks,
-and prints the worst path from each clock to the other:
+project's clock check times them on sign-off's layout and parasitics with
+the functional constraints and propagated clocks, and prints the worst path
+from each clock to the other. The figures below are those of
+``signoff-clean-3`` (``top-signoff-5``):
 
 .. list-table::
    :header-rows: 1
@@ -355,14 +359,14 @@ and prints the worst path from each clock to the other:
 An ``aclk`` edge late against ``clk`` uses up the hold slack from ``clk`` to
 ``aclk`` (``u_bridge.resp_toggle_q$_DFFE_PN0P_/Q`` to
 ``u_bridge.resp_seen_q$_DFF_PN0_/D``), so 0.410 ns is the most that the
-layout can absorb. An early edge uses up the 0.209 ns of the other
-direction.
+layout of ``signoff-clean-3`` can absorb. An early edge uses up the
+0.209 ns of the other direction.
 
 The shift constraints run both clocks at 25 MHz (40 ns) with rising edges
 aligned, so the chip's ``aclk`` must follow the shift clock during shift.
 
 Insertion delay from the pin to the port registers' mean (sign-off's clock
-arrival):
+arrival, ``top-signoff-5`` of ``signoff-clean-3``):
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +385,7 @@ arrival):
      - 1.528 ns
 
 The port registers of both clocks lie within 0.091 ns of their mean
-at the slow corner (sign-off's ``clocks``).
+at the slow corner (sign-off's ``clocks``, ``top-signoff-5``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -453,7 +457,7 @@ so the insertion delay above is not part of it. Inputs are driven by an
 reset synchronisers is bounded to 8.5 ns with the clock latency left out, and
 removal is not checked on the pin, since the synchronisers resample the
 release. In ``shift`` the tester holds it released. The worst output setup at
-sign-off is +3.320 ns (``beam_tdata[71]``, slow).
+sign-off is +2.855 ns (``beam_tdata[108]``, slow).
 
 Reset
 -----
@@ -535,8 +539,9 @@ after reset. The gate is not clocked, so the first bit of an unload appears
 as soon as ``scan_en`` rises.
 
 The block has 21,422 scan flops in all (3,774 ``clk`` and 100 ``aclk`` flops
-in the top, 4,387 in each partition). The scan flush passes on the final
-netlists of both levels (``tests/scan/flush.sh``).
+in the top, 4,387 in each partition). The scan flush passes on the
+partition's final netlist, and passed on the top's in ``signoff-clean-3``
+(``tests/scan/flush.sh``).
 
 In shift (``scan_en`` = 1) every SRAM is disabled (``A_MEN`` = 0) and every
 clock gate passes the clock. With ``test_mode`` = 1 every SRAM wrapper routes
@@ -574,8 +579,9 @@ Every mode carries derates of 0.95 (early) and 1.05 (late) on cells and
 nets, and a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold. At
 the top the partitions are timed by their own Liberty views, written from
 their final database one corner at a time. Flat timing over both levels'
-netlists and parasitics (``make flat-sta``) passes in both modes, with a worst
-setup of +0.163 ns (``func``, slow) and hold of +0.068 ns (fast).
+netlists and parasitics (``make flat-sta``) passed in both modes in
+``signoff-clean-3``, with a worst setup of +0.163 ns (``func``, slow) and
+hold of +0.068 ns (fast).
 
 These figures rest on estimates:
 
@@ -591,7 +597,7 @@ These figures rest on estimates:
   added, and the chip's grid and package are not included.
 - Power is that of the typical corner, with activity from a simulation
   without cell delays, so glitch power is left out. Each partition counts
-  with the 35.1 mW of its own workload run.
+  with the 35.46 mW of its own workload run.
 
 Antennas at the partition boundary
 ----------------------------------
@@ -608,7 +614,7 @@ built so that the abstract can:
   (``buffer_input_pins`` in ``flow/ptc_chan/route_common.tcl``).
 - After the clock tree and after every ECO round, the flow checks that each
   input reaches one buffer within 30 um of its pin (``check_input_pins``).
-  In this build the 148 inputs reach theirs within 23.6 um.
+  In this build the 148 inputs reach theirs within 29.6 um.
 - The abstract (``build/ptc_chan/views/ptc_chan.lef``, written with
   ``flow/common/lef_antenna.tcl``) carries ``ANTENNAPARTIALMETALAREA`` and
   ``ANTENNAPARTIALCUTAREA`` by layer on every signal pin,
@@ -627,15 +633,19 @@ GDS of each level, at the top with the partitions merged in
 (``flow/checks/antenna_deck.sh``).
 
 Sign-off's antenna check passes at both levels with no note about the
-partitions' inputs, and the kit's deck as shipped marks nothing (0 polygons) on either
-final GDS (``make check-chan-antenna``, ``make check-top-antenna``).
+partitions' inputs. The kit's deck as shipped marks nothing (0 polygons) on
+the partition's final GDS (``make check-chan-antenna``), and marked nothing
+on the top's in ``signoff-clean-3`` (``make check-top-antenna``).
 
 Fill and decap
 --------------
 
 Both levels carry metal fill on Metal1 to TopMetal2 in their databases and
 Activ and GatPoly fill in their GDS. Every gap left after fill holds decap,
-and sign-off's DRC with the kit's density deck is clean at both levels.
+and the kit's density deck finds no marker at either level. Sign-off's DRC
+of the partition fails on NW.b1 (64 markers where the first row above
+``u_fir_hist`` turns its NWell towards the SRAM), a well rule and not one of
+density.
 
 .. list-table::
    :header-rows: 1
@@ -644,11 +654,11 @@ and sign-off's DRC with the kit's density deck is clean at both levels.
      - partition
      - top
    * - decap cells
-     - 47,139
-     - 32,418
+     - 47,018
+     - 32,418 (``signoff-clean-3``)
    * - gaps of 1.92 um or more with fill only
      - 0
-     - 0
+     - 0 (``signoff-clean-3``)
    * - density Metal1 to Metal5
      - 44.3% to 50.2%
      - 46.3% to 54.1%
@@ -683,11 +693,11 @@ Cells are named ``spare_<k>_<cell>``.
    * - ``ptc_chan`` (each)
      - 90
      - 3.01%
-     - 130.2 um
+     - 130.5 um
    * - ``ptc_top``
      - 129
      - 6.46%
-     - 140.1 um
+     - 140.1 um (``signoff-clean-3``)
 
 The shares come from the spare stage's log and the distances from the
 project's spare check (``make check-chan-physical``,

@@ -59,3 +59,5 @@ chan-latch-trial,ptc_chan,dac4e43,4_1_cts and 5_6_clock_balance (2 threads; tria
 chan-latch-join,ptc_chan,dac4e43,5_6_clock_balance (2 threads; trial copy that joins leaves serving only lockup latches to the nearest flop leaf; on signoff-clean-3's 5_5_eco),,,,,,,6 latches moved and 5 tree buffers removed; sizes as in the build; hold repair stopped on EST-0104 and the session aborted in the detailed router; latch arrivals not measured; not adopted
 signoff-clean-4,ptc_chan,dac4e43,final (one make signoff from an empty build folder at 3c917af; chan-signoff-8),+0.210 (sign-off),0.000,+0.064,0,0 (drc),732295 (cell area),databases equal signoff-clean-3's byte for byte; SIGNOFF PASS 30 checks with the renewed record
 signoff-clean-4,ptc_top,dac4e43,final (one make signoff from an empty build folder at 3c917af; top-signoff-7),+0.304 (sign-off),0.000,+0.068,0,0 (drc),541812 (cell area),databases equal signoff-clean-3's byte for byte; SIGNOFF PASS 31 checks; make signoff: PASS in one invocation (3 h 9 min)
+signoff-clean-5,ptc_chan,e83864f,final (make signoff from an empty build folder at e83864f; stopped twice in the first ECO round and run again from the tree stage at 5c5e71d; chan-signoff-9),+0.076 (sign-off),0.000,+0.043,0,64 (drc: NW.b1),734493 (cell area),SIGNOFF FAIL on drc (NW.b1 above u_fir_hist; the taller outline flips the row over it) electrical (one net 2.80 ns against 2.51 ns) goals (die area under the window) and record; clock tree 0.334 ns skew and 1.828 ns insertion at slow (project check fails)
+tm2-layer-0407d17,ptc_top,dac4e43,2_3_pdn and fill of both levels (clone at 0407d17 with the top's estimated views at 12-bit scan ports; fill of that commit on each level's 2_3_pdn.odb; tests/flow/tm2_layer.sh),,,,,874 (TM2Fil.c 436; TM2Fil.b 438),,the merged TopMetal2 layer of the previous layout by flow/checks/merged_drc.sh; the same for signoff-clean-5 reads none

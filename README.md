@@ -12,127 +12,114 @@ stream. The specification is `doc/ptc.rst`, the ports and registers are in
 `doc/interface.rst`, the design review with its results is
 `doc/design_review.rst`, and the integration notes are `doc/integration.rst`.
 
-![The top as built in signoff-clean-3: the region with the two logs west, the four partitions (abstracts, black), the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
+![The top as built in signoff-clean-5: the region with the two logs west, the four partitions, the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
 
-Both levels are signed off. `make signoff` of the build `signoff-clean-4`,
-one invocation in a fresh clone at commit `3c917af` with an empty build
-folder, rebuilt the partition and the top from synthesis to their final GDS
-in 3 hours 9 minutes and passed whole: SIGNOFF PASS for `ptc_chan`
-(`chan-signoff-8`, 30 checks) and for `ptc_top` (`top-signoff-7`, 31
-checks), and every project script passed (`make signoff: PASS`,
-`runs/signoff-clean-4.rst`).
-Its final databases equal, byte for byte, those of `signoff-clean-3`
-(`runs/signoff-clean-3.rst`), the first build with the new partition tree,
-at `afd53dd`, and its GDS match them shape for shape, so the figures below,
-taken from `signoff-clean-3`, are this build's too. In `signoff-clean-3`
-`make signoff` had failed only on sign-off's `record` at both levels and
-`levels` at the top, since `runs/signoff.csv` still held the previous
-tree's figures (power 42.0 against 35.1 mW at the partition); commit
-`3c917af` renewed them from `signoff run --record` on its databases
-(`chan-signoff-7`, `top-signoff-6`). `signoff run --release` passes at both
-levels on the same databases (`release-chan-3` and `release-top-3`, 30 and
-31 checks); release 1.1 is `runs/release-1.1.rst`.
+The RTL is at `e83864f`. Against the last signed-off RTL (`dac4e43`,
+release 1.1), a restart request that meets the restart's own edge now
+merges into it, and `CORR_LAT_MAX` is cleared at the restart sample and
+counts only corrections of pilot updates made since the restart (review
+rows F12 and F13). The fill of both levels keeps the kit's filler spaces
+across the partition outlines (F14, F15), and `make signoff` runs the
+kit's DRC on the merged top GDS (F16).
 
-The partition's clock tree is now built by levels and meets the
-specification's targets over its flop and SRAM clock pins: 1.390 to
-1.599 ns and 0.209 ns of skew at the slow corner on sign-off's parasitics,
-with 19,327 um2 of tree cells against 89,082 um2 for the tree builder's
-first tree. Sign-off's own skew figure reads 0.377 ns because it also
-counts the scan chains' lockup latches; that stays open (below). The
-partition's final layout is `doc/img/ptc_chan_final.png`, the top's
-congestion map from a trial global route of its placed database
-`doc/img/ptc_top_congestion.png` (no overflow on any layer), and
-`doc/reports/` holds excerpts of this build's reports: the sign-off runs
-inside `make signoff`, the record and release runs, the 10 worst paths of
-each level in each mode and corner, the project's checks, the global
-routes' usage and flat timing.
+The layout of this RTL, build `signoff-clean-5`, is not signed off
+(`runs/signoff-clean-5.rst`). Its `make signoff` ran from an empty build
+folder at `e83864f` and, after two stops in the partition's first ECO
+round, from the tree stage at `5c5e71d`. The partition's sign-off run
+`chan-signoff-9` fails on drc (64 NW.b1 markers above `u_fir_hist`),
+electrical (one net over its slew limit at the slow corner), the new
+die-area window and the record, so `make signoff` fails. The top's run
+`top-signoff-8` had not ended when this was written. Every check of it
+that had ended passes but `lvs`, which reports an error because no
+signed-off run shows `ptc_chan` clean, and its `drc` was still running.
+The kit's DRC of the merged top GDS finds no marker between or within the
+levels (`make check-top-drc-merged`; the kit SRAMs' own off-grid pin
+shapes are listed apart). The last signed-off layout remains
+`signoff-clean-4` (`runs/signoff-clean-4.rst`) of RTL `dac4e43`, released
+as 1.1 (`runs/release-1.1.rst`); it has the restart and latency faults of
+F12 and F13 and the fill faults of F14 and F15.
 
 ## Targets and results
 
-All figures are on the RTL frozen at `dac4e43` and come from one build,
-`signoff-clean-3`: one `make signoff` in a fresh clone at commit `afd53dd`
-with an empty build folder, not restarted (`runs/signoff-clean-3.rst`).
-`signoff-clean-4` at `3c917af` rebuilt the same databases byte for byte and
-passed `make signoff` whole (`runs/signoff-clean-4.rst`).
-Later commits change documents, the recorded figures (`runs/signoff.csv`),
-the hand-off's verdict check and its fail demonstration; `make signoff`
-reads only the recorded figures among them. The sign-off runs inside
-`make signoff` are `chan-signoff-6` (`signoff run signoff/ptc_chan.toml -j
-6`) and `top-signoff-5` (`signoff run signoff/ptc_top.toml -j 12`); on the
-same databases `chan-signoff-7` and `top-signoff-6` are the runs with
-`--record`, and `release-chan-3` and `release-top-3` those with
-`--release`. The project's own checks are the scripts and `make check-*`
-targets that `make signoff` runs on the same databases. `runs/runs.csv`
+Figures are from `signoff-clean-5` (RTL `e83864f`, flow `5c5e71d`): its
+sign-off runs `chan-signoff-9` (`signoff run signoff/ptc_chan.toml -j 6`)
+and `top-signoff-8` (`signoff run signoff/ptc_top.toml -j 12`), and the
+project's checks that its `make signoff` ran on the same databases. The
+merged DRC ran on the same GDS at `2dbf6c6` (`make
+check-top-drc-merged`). `function_chan` and `function_top` are `make
+function-chan` and `make function-top` on RTL `e83864f`. `runs/runs.csv`
 lists the flow runs and `runs/signoff.csv` holds the recorded sign-off
-figures.
+figures, still those of `signoff-clean-3`. `doc/reports/` still holds the
+report excerpts of `signoff-clean-4`; this build's are in its run record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-6`, `top-signoff-5` (bench) |
-| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload` | `top-signoff-5` (bench) |
-| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `function_chan`, `function_top`; coverage passes in `chan-signoff-6`, `top-signoff-5` |
-| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-6`, `top-signoff-5` |
-| size | ceiling 1.5 x the planned cells | 39,951 logic cells a partition, 20,747 at the top, 180,551 in all | `chan-signoff-6`, `top-signoff-5` (size) |
-| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.210 ns, hold +0.064 ns; `ptc_top` setup +0.304 ns, hold +0.068 ns | `chan-signoff-6`, `top-signoff-5` |
-| flat timing | both levels' netlists and parasitics | pass at both corners in both modes: worst setup +0.163 ns (slow, across a partition edge), worst hold +0.068 ns (fast), +0.228 ns across a partition edge | `make flat-sta` in `signoff-clean-3` |
-| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow, tree cells halved | over the 4,390 flop and SRAM clock pins 1.390 to 1.599 ns, skew 0.209 ns (slow), 0.127 ns (fast); tree cells 19,327 against 89,082 um2; sign-off's `clock_skew_ns`, which counts the 12 lockup latches too, 0.377 ns (open) | `make check-chan-physical` (clock tree) on `chan-signoff-6`'s parasitics |
-| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | port skew 0.085 / 0.091 ns, clock slew 104.4 / 63.6 ps (partition / top) | `chan-signoff-6`, `top-signoff-5` |
-| top clock groups | group means within 0.15 ns at slow | 0.081 ns, `u_chan3` 3.740 ns to `u_chan1` 3.821 ns; the top's `clk` flops within 0.263 ns | `make check-top-physical` (clock tree) |
-| power at the workload | reported | `ptc_chan` 35.1 mW, of which the clock network 5.74 mW (42.0 and 12.57 mW with the previous tree); `ptc_top` 178.7 mW with the four partitions at their own run's figure | `chan-signoff-6`, `top-signoff-5` |
-| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.411% (VDD), 0.356% (VSS); `ptc_top` 0.509% (VDD), 0.679% (VSS); sums at 1.25 x 1.15% (VDD) and 1.29% (VSS) | `chan-signoff-6`, `top-signoff-5` |
-| supply taps | current of each tap at the workload | 29.5 to 30.8 mA (VDD) and 13.8 to 46.3 mA (VSS) of 148.9 mA a rail, adding up to the rail current | `make check-top-physical` (taps) |
-| partition outline | die-area goal 1,943,000 um2 | 1,376.16 x 1,239.84 um, 1,706,218 um2 | `chan-signoff-6` (goals) |
-| top outline | die-area goal 8,324,000 um2, channels <= 20 um, 5:1 | 6,515.04 x 1,277.64 um, 8,323,876 um2, channels 19.68 um, aspect 5.10 | `top-signoff-5` (goals), `make check-top-physical` |
-| utilisation | 52% (partition), 54% (top) | 56.03% (partition) and 56.08% (top) by the locked definition: both denser than the target, each die within its goal | `make check-chan-physical`, `make check-top-physical` |
-| congestion | no overflow | 0 overflows at global route at both levels | `signoff-clean-3` (`doc/reports/congestion.txt`) |
-| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels with antenna data on all 274 partition pins; the kit's deck as shipped marks nothing on either final GDS (0 polygons; the top with the partitions merged in) | `chan-signoff-6`, `top-signoff-5`, `make check-*-antenna` |
-| DRC, LVS, density | clean | clean at both levels (drc with the density deck, lvs) | `chan-signoff-6`, `top-signoff-5` |
-| TM2.bR | 5 um between wide TopMetal2 lines | pass at both levels | `make check-*-tm2` |
-| four-state reset | no control output unknown after reset | `ptc_chan` 14 and `ptc_top` 31 control outputs known after reset | `make check-*-xprop` |
-| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains of 365 or 366 flops; `ptc_top` 14 chains, 1,638 or 1,642 flops through the partitions and 100 on `aclk`; flush passes on both final netlists | `tests/scan/flush.sh` |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels inside `make signoff` (30 and 31 checks), and with `--release`; in `signoff-clean-3`, before the record was renewed, FAIL on `record` (both levels) and `levels` (top) only | `chan-signoff-8`, `top-signoff-7` (`signoff-clean-4`); `release-chan-3`, `release-top-3`; `chan-signoff-6`, `top-signoff-5` |
+| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-9`, `top-signoff-8` (bench) |
+| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload`; `CORR_LAT_MAX` 0 to 190 in every channel after a restart past update 128 | `top-signoff-8` (bench) |
+| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `function_chan`, `function_top`; coverage passes in `chan-signoff-9`, `top-signoff-8` |
+| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-9`, `top-signoff-8` |
+| size | ceiling 1.5 x the planned cells | 40,006 logic cells a partition; passes at the top | `chan-signoff-9`, `top-signoff-8` (size) |
+| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.076 ns, hold +0.043 ns; `ptc_top` setup +0.226 ns, hold +0.071 ns (slack passes; sign-off's timing reports, run not ended) | `chan-signoff-9`, `top-signoff-8` |
+| flat timing | both levels' netlists and parasitics | not run in this build: `make signoff` runs it after the top's sign-off, which had not ended | `make flat-sta` in `signoff-clean-5` |
+| slew, capacitance, fanout | within the Liberty limits | `ptc_chan`: one net over, 2.80 ns against 2.51 ns at the slow corner (open); `ptc_top` passes | `chan-signoff-9`, `top-signoff-8` (electrical) |
+| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow | over the 4,390 flop and SRAM clock pins 1.495 to 1.828 ns, skew 0.334 ns (slow), 0.136 ns (fast): both bounds missed (open); sign-off's `clock_skew_ns`, which counts the lockup latches too, 0.418 ns | `make check-chan-physical` (clock tree), `chan-signoff-9` |
+| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | `ptc_chan` port skew 0.158 ns, clock slew 112.6 ps; `clocks` passes at the top | `chan-signoff-9`, `top-signoff-8` |
+| top clock groups | group means within 0.15 ns at slow | not run in this build (the top's checks follow its sign-off); after the top's second ECO round the group means lie within 0.110 ns (stage log) | `make check-top-physical` (clock tree) |
+| power at the workload | reported | `ptc_chan` 35.46 mW, of which the clock network 6.05 mW; `ptc_top` passes `power` (its figure is in the run's report) | `chan-signoff-9`, `top-signoff-8` |
+| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.378% (VDD), 0.358% (VSS); `ptc_top` 0.491% (VDD), 0.660% (VSS); sums at 1.25 x 1.09% (VDD) and 1.27% (VSS) | `chan-signoff-9`, `top-signoff-8` |
+| supply taps | current of each tap at the workload | 29.8 to 30.3 mA (VDD) and 14.0 to 45.9 mA (VSS) of 149.55 mA a rail, adding up to the rail current (`flow/checks/tap_currents.py` on `top-signoff-8`'s drop analysis) | `make check-top-physical` (taps) |
+| partition outline | die-area goal 1,804,000 to 1,873,000 um2 | 1,373.28 x 1,243.62 um, 1,707,838 um2: under the window (open) | `chan-signoff-9` (goals) |
+| top outline | die-area goal 8,745,000 to 9,076,000 um2, channels <= 20 um, 5:1 | 6,495.84 x 1,281.42 um, 8,323,899 um2: under the window (open); channels 19.68 um, aspect 5.07 | the top's floorplan stage |
+| utilisation | 52% (partition), 54% (top) | 56.11% by the locked definition (partition); the top's check had not run | `make check-chan-physical`, `make check-top-physical` |
+| congestion | no overflow | 0 overflows at global route at both levels | `signoff-clean-5` (`runs/signoff-clean-5.rst`) |
+| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels; the kit's deck as shipped marks nothing on the partition's GDS; the top's had not run | `chan-signoff-9`, `top-signoff-8`, `make check-*-antenna` |
+| DRC of each level | clean | `ptc_chan`: 64 NW.b1 markers above `u_fir_hist` (open); `ptc_top` still running | `chan-signoff-9`, `top-signoff-8` (drc) |
+| DRC across the levels | clean | the kit's main deck and the maximal deck's filler spacing rules on the merged top GDS: no marker (the kit SRAMs' own 4,608 off-grid Metal1 pin markers listed apart) | `make check-top-drc-merged` on `signoff-clean-5` |
+| LVS | clean | `ptc_chan` clean; `ptc_top` not judged: sign-off refuses the partition as a black box while its own run fails | `chan-signoff-9`, `top-signoff-8` (lvs) |
+| TM2.bR | 5 um between wide TopMetal2 lines | pass on the partition's GDS; the top's grid stage finds no pair closer than 5 um, and the check of its GDS had not run | `make check-*-tm2`, `flow/ptc_top/2_3_pdn.tcl` |
+| four-state reset | no control output unknown after reset | `ptc_chan` 14 control outputs known after reset; the top's had not run | `make check-*-xprop` |
+| scan | at most 2,000 flops a chain | `ptc_chan` 12 chains; `ptc_top` 14 chains; flush passes on the partition's final netlist; the top's had not run | `tests/scan/flush.sh` |
+| sign-off | SIGNOFF PASS at both levels | FAIL at the partition (open) on drc, electrical, goals and record; the top's run had not ended, with an error on `lvs` since the partition is not signed off | `chan-signoff-9`, `top-signoff-8` |
 
 ## Status
 
 Closed:
 
-- Specification (`doc/ptc.rst`) with the top's floorplan, power grid, beam
-  port buffers, the partition's clock tree built by levels and its clock
-  balance round as built; interface (`doc/interface.rst`); integration
-  notes (`doc/integration.rst`) with this build's figures; one review table
-  (`doc/design_review.rst`) with F1 to F11 and P1 to P11 and their latest
-  results.
-- RTL frozen at `dac4e43`; no test of this build called for an RTL change.
+- Specification (`doc/ptc.rst`) with the restart and latency rules of this
+  RTL, the top's floorplan, power grid, beam port buffers, the partition's
+  clock tree built by levels and its clock balance round as built;
+  interface (`doc/interface.rst`); integration notes
+  (`doc/integration.rst`); one review table (`doc/design_review.rst`) with
+  F1 to F16 and P1 to P11 and their latest results.
+- RTL at `e83864f`: restart requests at the restart's own edge merge
+  (`test=merge`), `CORR_LAT_MAX` counts only corrections of updates made
+  since the restart and is cleared at the restart sample (`test=lat_clear`,
+  `test=period`, and the top's `test=restart` after update 131). Each of
+  these tests fails on the RTL of `0407d17`.
 - Benches, coverage and mutants above the bars at both levels, in the
   sign-off runs and in `function_chan` and `function_top`. The three
   surviving mutants can't be reached within the specification's limits
   (rows M1 to M3 of the review table).
-- The partition (`signoff-clean-3`): a clock tree built by levels to the
-  specification's plan, with no tree builder, then resized on the routed
-  parasitics by the clock balance round (`runs/chan-trunk-trial.rst`); the
-  tree's insertion and skew targets met over its flop and SRAM clock pins,
-  tree cells and clock power at 22% and 31% of the first tree's; a buffer
-  at every input pin, three ECO rounds that route only the nets they
-  change, antenna data on all 274 pins of its abstract, SIGNOFF PASS with
-  the renewed record, and every own check passing, the clock check now
-  bounded by the targets.
-- The top at its die-area goal (8,323,876 um2, no routing lane, 18.90 um
-  strips, 19.68 um channels), supply taps that the chip reaches from the
-  north edge on TopMetal2, beam port buffers beside their drivers, antenna
-  repair at global route and after routing, two ECO rounds that balance the
-  clock groups and the gates' chains on the routed parasitics (0.081 ns
-  between the group means), SIGNOFF PASS with the renewed record.
-- `make signoff` in one invocation from an empty build folder, passing
-  whole in `signoff-clean-4` (3 hours 9 minutes) with the partition's
-  scripts beside the top's flow and sign-off (`runs/signoff-clean-4.rst`);
-  it fails when a check fails, as it did in `signoff-clean-3` on the stale
-  record.
+- Fill across the outlines: the partition keeps its TopMetal2 fill 3.0 um
+  from the top's bus lines as the top builds them (`flow/common/tm2_bus.tcl`,
+  read by both levels), the top keeps its TopMetal2 fill 3.0 um from every
+  partition outline, and fill keeps the kit's filler-to-metal space from
+  each level's outline. On the merged TopMetal2 layer the kit's rules find
+  436 TM2Fil.c and 438 TM2Fil.b markers for the layout of `0407d17` and
+  none for `signoff-clean-5`.
+- `make signoff` runs the kit's main deck and the maximal deck's filler
+  spacing rules on the merged top GDS (`flow/checks/merged_drc.sh`).
+- The partition's input buffers stay at their pins from the tree stage on
+  (FIRM and dont_touch), which the first attempt of this build showed to be
+  needed.
+- `make signoff` rebuilds both levels from an empty build folder in one
+  invocation (`signoff-clean-4`, 3 hours 9 minutes); it fails when a check
+  fails.
 - Review row P9: the complex multiplier's unit bench changes the correction
   at every offset around the FIR output (`make unit-test`).
-- `make handoff` on `signoff-clean-4` (67 s, each view read back) and on
-  `signoff-clean-3` following its release runs (`make handoff
-  HANDOFF_SIGNOFF=build/signoff-release`); it now refuses a sign-off run
-  that does not say PASS.
+- `make handoff` writes and reads back every view (on `signoff-clean-4`);
+  it refuses a sign-off run that does not say PASS, so it does not run on
+  `signoff-clean-5`.
 - The project's own checks, each seen to fail on a bad input: four-state
   reset check (`tests/xprop/xprop_fail.sh`), TM2.bR
   (`tests/flow/tm2_spacing_fail.sh`), the kit's antenna deck
@@ -141,36 +128,60 @@ Closed:
   (`tests/flow/merged_drc_fail.sh`), the abstract's antenna data
   (`tests/flow/lef_antenna.sh`), the hand-off's inputs, verdict and read-back
   (`tests/flow/handoff_fail.sh`), the supply taps' currents
-  (`tests/flow/tap_currents_fail.sh`), utilisation, spare coverage, decap in
-  gaps, floorplan widths and the clock trees, with the new insertion bound
-  (`tests/flow/checks_fail.sh`; the clock check also fails the previous
-  build's tree, 0.463 ns and 2.665 ns, `runs/signoff-clean-3.rst`), the
-  supply taps at the floorplan (`tests/flow/supply_taps_fail.sh`), scan
-  flush (`tests/scan/break_chain.sh`), flat timing
+  (`tests/flow/tap_currents_fail.sh`), utilisation against the die-area
+  window at both ends, spare coverage, decap in gaps, floorplan widths and
+  the clock trees (`tests/flow/checks_fail.sh`), the supply taps at the
+  floorplan (`tests/flow/supply_taps_fail.sh`), scan flush
+  (`tests/scan/break_chain.sh`), flat timing
   (`tests/flow/flat_sta_fail.sh`) and the complex multiplier's unit bench
   (`tests/unit/cmul_fail.sh`).
 
 Open, each with its reason:
 
-- Sign-off's `clock_skew_ns` at the partition reads 0.377 ns at the slow
-  corner against the target of 0.25 ns (`signoff/pending`,
-  `chan_clock_tree`). It counts the 12 lockup latches at the edge that
-  opens them; the latch at the end of chain 1, alone on its leaf near its
-  port, arrives at 1.146 ns, the others at 1.309 to 1.382 ns, against
-  1.323 to 1.523 ns for the flops. The clock balance round counts
-  edge-triggered pins only, and two trials showed that no buffer size
-  brings that latch in and that moving it to a flop leaf belongs before
-  routing (`chan-latch-trial`, `chan-latch-join`,
-  `runs/signoff-clean-3.rst`).
+- Partition DRC, NW.b1 (64 markers, `signoff/pending`): the floorplan puts
+  `u_fir_hist` 13 um below the north edge, 1.66 um under the first row
+  above it. The outline of this RTL is one row taller, so that row is
+  flipped and its NWell faces the SRAM. The floorplan must keep 1.8 um
+  between the SRAM and that row's NWell, or leave the row empty over the
+  SRAM.
+- Partition slew (`signoff/pending`): `u_mixer/_13908_` (`sg13g2_xor2_1`)
+  drives a flop 374 um away, 2.80 ns at the slow corner against 2.51 ns.
+  The ECO rounds repair slew on estimated wires only; they need a repair
+  of the routed slew, as they have for weak drivers on setup paths.
+- Die-area windows (`signoff/pending`): the partition's outline
+  (1,707,838 um2) and the top's (8,323,899 um2) lie under the locked
+  windows (1,804,000 to 1,873,000 and 8,745,000 to 9,076,000 um2). The
+  partition's floorplan sizes the core at 52% of the synthesised area and
+  the final database reads 56.11% by the locked definition; the outline
+  must be sized on the final area.
+- The partition's clock tree misses both bounds on this placement: 1.495
+  to 1.828 ns and 0.334 ns of skew at the slow corner over its 4,390 flop
+  and SRAM clock pins (bounds 1.8 and 0.25 ns, `make
+  check-chan-physical`), against 1.390 to 1.599 ns and 0.209 ns in
+  `signoff-clean-3`. Sign-off's `clock_skew_ns`, which counts the 12
+  lockup latches too, reads 0.418 ns (`signoff/pending`,
+  `chan_clock_tree`). The clock balance round found no buffer size that
+  narrows the spread, so the tree stage must balance its trunk for this
+  placement, and the lockup latch alone on its leaf must join a flop leaf
+  before routing (`runs/signoff-clean-3.rst`).
+- `record` at the partition (the top's run had not reached it):
+  `runs/signoff.csv` keeps the figures of `signoff-clean-3`, the last
+  signed-off build, and this build's are not recorded.
 - The top's hold repair at global route keeps its extra uncertainty (0.20 ns
   at the partitions' and SRAMs' clock pins, 0.30 ns from `clk` to `aclk`),
   since the differences between the clock groups' estimates there are wrong
   by up to 0.26 ns against the routed extraction (`signoff-clean-2`). The
   ECO rounds repair hold on the routed parasitics without it.
-- The partition is denser than its target: 56.03% by the locked definition
-  against 52%, within its die-area goal.
-- Size: 39,951 logic cells a partition and 20,747 at the top
-  against the first estimates of 16,000 and 12,500; `LO_W` = 12 is the
+- The throughput goal of the specification allows 8 cycles of output
+  jitter over the span; the locked limit and the benches hold the figure to
+  1.0, which the benches meet.
+- The bench of the partition ignores pilot beats that leave within 27
+  cycles of a restart for its latency count, since they can belong to the
+  run before; a beat of the run before that waits longer in the queue would
+  confuse the count, and no vector makes one. The top bench's lower bound
+  on `CORR_LAT_MAX` is not reset at a restart, which no run needs.
+- Size: 40,006 logic cells a partition against the first estimate of
+  16,000; `LO_W` = 12 is the
   setting nearest 16,000 (`runs/chan-size.rst`).
 
 ## Use
@@ -221,6 +232,7 @@ Other targets:
 | `make check-chan-xprop`, `make check-top-xprop` | four-state reset check of a final netlist in Icarus |
 | `make check-chan-tm2`, `make check-top-tm2` | TopMetal2 spacing (TM2.bR) on a final GDS |
 | `make check-chan-antenna`, `make check-top-antenna` | the kit's antenna deck as shipped, on a final GDS |
+| `make check-top-drc-merged` | the kit's main deck and the maximal deck's filler spacing rules on the top's GDS with the partitions merged in |
 | `make flat-sta` | flat timing over both levels' sign-off netlists and parasitics |
 | `make chan-early`, `make top-early` | `signoff run --early` on each level |
 
