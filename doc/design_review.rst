@@ -546,7 +546,8 @@ the same run on ``signoff/ptc_chan.toml``.
      - The plan's top utilisation counts the die's margin rows as core.
      - medium
      - The utilisation check counts the core outside the partitions, as the
-       locked definition does; the die meets its area goal.
+       locked definition does, and fails a die outside the locked
+       die-area window.
      - ``make check-top-physical`` (utilisation)
      - pass in ``signoff-clean-3``: 56.08% by the locked definition against
        54%. The die of ``signoff-clean-5`` (8,323,899 um2) lies under the
