@@ -356,7 +356,7 @@ the first pilot dump since it, does not count, and leaves ``covered`` and
 its ``seq``: one whose ``seq`` equals an update already made since the
 restart counts as that update's. Within the bound of 190 cycles and with
 ``L_act`` >= 16 that needs ``seq`` <= 10, so it can happen only when the
-restart follows the one before it within 11 pilot updates.
+last update before the restart has ``seq`` <= 10.
 
 Links
 ~~~~~
