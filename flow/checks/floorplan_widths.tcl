@@ -58,6 +58,23 @@ foreach first $halos {
   }
 }
 
+# SRAM WELL SPACE
+# NW.b1 between each SRAM and the rows above and below it.
+source [file dirname [info script]]/../common/well_space.tcl
+set sram_masters [lsort -unique [lmap entry $halos {[[$block findInst [lindex $entry 0]] getMaster] getName}]]
+if {[catch {well_space_extents $sram_masters} message]} { abort "can't read the NWell extents: $message" }
+foreach entry $halos {
+  set inst [$block findInst [lindex $entry 0]]
+  set violations [well_space_violations $inst]
+  lassign [well_space_span $inst] low high
+  puts [format "macro %s NWell %.2f to %.2f um, %d rows within NW.b1 (%.2f um)" [$inst getName] $low $high \
+    [llength $violations] [dict get $::well_space rule]]
+  foreach violation $violations {
+    lassign $violation row orient y space
+    fail [format "%s: row %s (%s at y = %.2f um) leaves %.2f um of PWell to its NWell" [$inst getName] $row $orient $y $space]
+  }
+}
+
 # PARTITION
 # The SRAM column with its halo against the east column that is left.
 if {$level eq "ptc_chan"} {

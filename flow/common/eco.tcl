@@ -195,6 +195,56 @@ proc eco_buffer_weak_drivers {corner max_endpoints} {
   puts "ECO: $count weak drivers buffered"
 }
 
+# ROUTED SLEW
+# repair_design times the nets it changes on wire-load estimates (EST-0027),
+# so a routed net can stay over its limit after it. Every net whose routed
+# slew passes the Liberty limit less the margin gets a buffer beside its
+# driver, which then drives only that buffer. A dont_touch net is listed and
+# left to sign-off. With report_only set the nets are listed but not changed.
+proc eco_liberty_slew_limit {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set limits [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} $text]
+  if {![llength $limits]} { error "no max_transition in $lib_file" }
+  return [tcl::mathfunc::min {*}[lmap {- value} $limits {set value}]]
+}
+
+proc eco_repair_routed_slew {limit margin {report_only 0}} {
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set count 0
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_* [[$driver getInst] getName]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $threshold} continue
+    set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    puts [format "ECO: routed slew %.3f ns on %s (%s, %d pins), threshold %.3f ns" $worst [$net getName] \
+      [get_full_name $driver_pin] [llength [$net getITerms]] $threshold]
+    if {$report_only} {
+      incr count
+      continue
+    }
+    if {[$net isDoNotTouch]} {
+      incr held
+      continue
+    }
+    lassign [$driver getAvgXY] - x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver_pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+    incr count
+  }
+  puts "ECO: $count nets over [format %.3f $threshold] ns of routed slew[expr {$report_only ? "" : " buffered"}], $held held"
+  return $count
+}
+
 # CLOCK TREE REPAIRS
 # A clock gate that drives its flops itself gives their clock pins up to
 # 0.35 ns of slew at the typical corner, over sign-off's 0.15 ns: a

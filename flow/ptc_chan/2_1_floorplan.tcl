@@ -116,6 +116,17 @@ foreach {inst orient x y} $placements {
   $inst setPlacementStatus FIRM
 }
 
+# NWELL SPACE
+# Each SRAM moves off the outline's edge, or towards band A, until the rows
+# above and below it keep NW.b1.
+source flow/common/well_space.tcl
+well_space_extents $srams
+foreach {inst direction} [list $lo_sin 1 $lo_cos 1 $fir_hist -1] {
+  well_space_place $inst $direction [expr {2 * $row_height}]
+}
+set cos_bottom [um [[$lo_cos getBBox] yMin]]
+set fir_bottom [um [[$fir_hist getBBox] yMin]]
+
 # HALOS
 # 40 um on the pin side, 20 um on the others, none towards the outline. The
 # west side is flush. The 13 um gap between an edge SRAM and the outline keeps

@@ -53,6 +53,7 @@ global_route -start_incremental
 eco_gate_scan_outputs
 eco_repair_clock_tree
 repair_design -slew_margin 10 -cap_margin 10
+eco_repair_routed_slew [eco_liberty_slew_limit $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] 10
 
 # Setup repair without new buffers and without taking any out: both build a
 # buffered net from the incremental global route, which stopped the second

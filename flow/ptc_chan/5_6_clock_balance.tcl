@@ -43,13 +43,15 @@ report_worst_slack -min -digits 3
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TREE SIZES
-# The tree's buffers change size only. Goal 0.20 ns of skew, which leaves
-# 0.05 ns for the moved cells and rerouted nets. The sizes are chosen before
-# the incremental global route starts, then taken back and applied again
-# after it, so that none of the trial sizes marks a net for routing.
+# The tree's buffers change size only. The window of 1.56 to 1.78 ns at the
+# slow corner is the clock check's bounds (latest pin 1.8 ns, skew 0.25 ns)
+# less 0.02 and 0.03 ns for the moved cells and rerouted nets. The sizes are
+# chosen before the incremental global route starts, then taken back and
+# applied again after it, so that none of the trial sizes marks a net for
+# routing.
 set snapshot [eco_snapshot]
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set resized [trunk_route_balance $sizes [lrange $sizes 0 end-1] 0.20 0.02 1.8 0.30 0.20 12]
+set resized [trunk_route_balance $sizes [lrange $sizes 0 end-1] 1.56 1.78 1.8 0.30 0.20 40]
 set block [ord::get_db_block]
 dict for {name master} $resized {
   set inst [$block findInst $name]

@@ -44,55 +44,80 @@ proc trunk_load_slew {inst} {
   return $worst
 }
 
-# Each step tries every size of every tree buffer above the registers within
-# window of either end, and keeps the one change that narrows the spread
-# most, until the spread reaches goal. A change on a lower level wins a near
-# tie (0.5 ps a level), since it reroutes fewer and shorter nets.
-proc trunk_route_balance {masters leaf_masters goal window max_insertion slew_limit leaf_slew_limit max_steps} {
+# Squared distance of each arrival outside the window, summed.
+proc trunk_tail_cost {pins arrivals low high} {
+  set cost 0.0
+  foreach pin $pins {
+    set arrival [dict get $arrivals $pin]
+    set excess [expr {max(0.0, $arrival - $high) + max(0.0, $low - $arrival)}]
+    set cost [expr {$cost + $excess * $excess}]
+  }
+  return $cost
+}
+
+# Each step tries the next size down and up of every tree buffer above a
+# register outside the window, and keeps the one change that most lowers the
+# tail cost of the registers below that buffer. Narrowing the spread itself
+# needs one change to move every register at an end, which a wide end never
+# allows. A change that takes a register past max_insertion, or a load past
+# its slew limit, is refused. After each kept change every arrival is read
+# again, since a resized buffer also loads its parent.
+proc trunk_route_balance {masters leaf_masters low high max_insertion slew_limit leaf_slew_limit max_steps} {
   set db [ord::get_db]
+  set below [trunk_subtrees]
   set changed {}
   for {set step 0} {$step < $max_steps} {incr step} {
     set arrivals [trunk_arrivals]
-    lassign [trunk_spread] low high mean
-    puts [format "trunk balance: step %d, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $step $low $high $mean [expr {$high - $low}]]
-    if {$high - $low <= $goal} break
+    lassign [trunk_spread] first last mean
+    set cost [trunk_tail_cost [dict keys $arrivals] $arrivals $low $high]
+    puts [format "trunk balance: step %d, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, tail cost %.5f" \
+      $step $first $last $mean [expr {$last - $first}] $cost]
+    if {$cost == 0.0} break
 
     set candidates [dict create]
     dict for {pin arrival} $arrivals {
-      if {$arrival > $low + $window && $arrival < $high - $window} continue
+      if {$arrival >= $low && $arrival <= $high} continue
       foreach inst [trunk_chain $pin] { dict set candidates [$inst getName] $inst }
     }
 
     set best ""
     dict for {name inst} $candidates {
-      set level [trunk_level_of $name]
+      set pins [dict get $below $name]
+      set before [trunk_tail_cost $pins $arrivals $low $high]
       set present [[$inst getMaster] getName]
-      set limit [expr {[string match clkbuf_leaf_* $name] ? $leaf_slew_limit : $slew_limit}]
-      set sizes [expr {[string match clkbuf_leaf_* $name] ? $leaf_masters : $masters}]
-      foreach master_name $sizes {
-        if {$master_name eq $present} continue
+      set leaf [string match clkbuf_leaf_* $name]
+      set sizes [expr {$leaf ? $leaf_masters : $masters}]
+      set limit [expr {$leaf ? $leaf_slew_limit : $slew_limit}]
+      set index [lsearch $sizes $present]
+      if {$index < 0} continue
+      foreach master_name [list [lindex $sizes [expr {$index - 1}]] [lindex $sizes [expr {$index + 1}]]] {
+        if {$master_name eq ""} continue
         $inst swapMaster [$db findMaster $master_name]
-        lassign [trunk_spread] new_low new_high
+        set trial [dict create]
+        foreach pin $pins { dict set trial $pin [get_property $pin arrival_max_rise] }
         set slew [trunk_load_slew $inst]
         $inst swapMaster [$db findMaster $present]
-        if {$slew > $limit || $new_high > $max_insertion} continue
-        set cost [expr {$new_high - $new_low + 0.0005 * $level}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $inst $master_name $new_low $new_high]
+        set latest [tcl::mathfunc::max {*}[dict values $trial]]
+        if {$slew > $limit || $latest > $max_insertion} continue
+        set gain [expr {$before - [trunk_tail_cost $pins $trial $low $high]}]
+        if {$gain > 1e-7 && ($best eq "" || $gain > [lindex $best 0])} {
+          set best [list $gain $inst $master_name]
         }
       }
     }
-    if {$best eq "" || [lindex $best 4] - [lindex $best 3] > $high - $low - 0.003} {
-      puts "trunk balance: no size narrows the spread further"
+    if {$best eq ""} {
+      puts "trunk balance: no size lowers the tail cost further"
       break
     }
-    lassign $best - inst master_name new_low new_high
-    puts [format "trunk balance: %s %s to %s (level %d, %d loads), predicted %.3f to %.3f ns, skew %.3f ns" \
+    lassign $best gain inst master_name
+    puts [format "trunk balance: %s %s to %s (level %d, %d registers), tail cost %.5f lower" \
       [$inst getName] [[$inst getMaster] getName] $master_name [trunk_level_of [$inst getName]] \
-      [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}] $new_low $new_high [expr {$new_high - $new_low}]]
+      [llength [dict get $below [$inst getName]]] $gain]
     $inst swapMaster [$db findMaster $master_name]
     dict set changed [$inst getName] $master_name
   }
-  puts "trunk balance: [dict size $changed] tree buffers resized"
+  lassign [trunk_spread] first last mean
+  puts [format "trunk balance: %d tree buffers resized, insertion %.3f to %.3f ns, skew %.3f ns" \
+    [dict size $changed] $first $last [expr {$last - $first}]]
   return $changed
 }

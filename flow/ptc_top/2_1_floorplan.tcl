@@ -133,6 +133,13 @@ set log1 [find_log u_log1]
 place_at $log0 [expr {ceil($halo_side / $site_width) * $site_width}] $edge_gap MX
 place_at $log1 [expr {$region_width - $halo_side - $log_width}] [expr {$die_height - $edge_gap - $log_height}] R0
 
+# NWELL SPACE
+# Each log moves away from its die edge until the rows beside it keep NW.b1.
+source $::env(PROJECT_DIR)/flow/common/well_space.tcl
+well_space_extents [list $log_macro]
+well_space_place $log0 1 [expr {2 * $row_height}]
+well_space_place $log1 -1 [expr {2 * $row_height}]
+
 # HALOS
 # 40 um on the pin side, 20 um elsewhere. At a north or south die edge the SRAM
 # sits 13 um in and the two rows next to the edge stay free for spare groups:

@@ -220,6 +220,7 @@ dict for {name values} $gate_arrivals {
 }
 puts "ECO: $gate_moves chain buffers moved at clock gates"
 repair_design -slew_margin 10 -cap_margin 10
+eco_repair_routed_slew [eco_liberty_slew_limit $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] 10
 
 # Setup repair without new buffers and without taking any out: both build a
 # buffered net from the incremental global route, which stopped the second
