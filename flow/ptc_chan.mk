@@ -3,8 +3,8 @@
 
 CHAN_BUILD ?= build/ptc_chan
 CHAN_FLOW = flow/ptc_chan
-CHAN_CPUS ?= 2-7
-CHAN_THREADS = 6
+CHAN_CPUS ?= 2-11
+CHAN_THREADS = 10
 CHAN_VARIANT ?= base
 CHAN_RUN = taskset -c $(CHAN_CPUS)
 CHAN_RESULTS = $(CHAN_BUILD)/results/ihp-sg13g2/ptc_chan/$(CHAN_VARIANT)
@@ -56,7 +56,7 @@ $(CHAN_SYNTH_ODB): $(CHAN_BUILD)/stamps/1_synth.sha
 	$(CHAN_ORFS) synth
 
 # FLOORPLAN AND PLACEMENT
-$(eval $(call chan_stage,2_1_floorplan,$(CHAN_SYNTH_ODB)))
+$(eval $(call chan_stage,2_1_floorplan,$(CHAN_SYNTH_ODB),flow/common/well_space.tcl flow/common/nwell_extents.py))
 $(eval $(call chan_stage,2_2_scan_replace,$(CHAN_BUILD)/2_1_floorplan.odb))
 $(eval $(call chan_stage,2_3_pdn,$(CHAN_BUILD)/2_2_scan_replace.odb))
 $(eval $(call chan_stage,3_1_global_place,$(CHAN_BUILD)/2_3_pdn.odb))

@@ -2,7 +2,7 @@
 # own openroad session, in a build folder of its own.
 
 CHAN_ROUTE_BUILD ?= build/ptc_chan_route
-CHAN_ROUTE_CPUS ?= 2-7
+CHAN_ROUTE_CPUS ?= 2-11
 CHAN_ROUTE_COMMON = flow/common/stage.tcl $(CHAN_FLOW)/route_common.tcl $(CHAN_FLOW)/clock_trunk.tcl $(CHAN_FLOW)/func.sdc
 CHAN_ROUTE_OPENROAD = CHAN_BUILD=$(CHAN_BUILD) CHAN_ROUTE_BUILD=$(CHAN_ROUTE_BUILD) CHAN_THREADS=$(CHAN_THREADS) \
   taskset -c $(CHAN_ROUTE_CPUS) openroad -no_init -threads $(CHAN_THREADS)
