@@ -717,6 +717,11 @@ to about 54%.
 - Halos: 40 um on an SRAM's pin side, 20 um on its other sides. An SRAM on a
   north or south die edge sits 13 um inside it, and the two rows between it
   and the edge hold spare groups.
+- Wells: an SRAM then moves off the die edge, or towards its band, until
+  every row above and below it keeps 1.8 um of PWell between the row's NWell
+  and the SRAM's (NW.b1). A flipped row carries its NWell on its south side.
+  Sign-off's DRC takes an SRAM's NWell as a net apart from the rows', so the
+  rule holds at both levels.
 - Port budgets at the partition: 5.5 ns input and output delay on every link
   port against ``clk``.
 - IR: 0.8% a level at the workload (1.0% at 1.25 x), 2.0% in sum at 1.25 x.
@@ -1075,12 +1080,19 @@ After detailed routing and the three ECO rounds, the clock balance round
 (``flow/ptc_chan/5_6_clock_balance.tcl``) works on the routed tree, with the
 parasitics extracted as sign-off extracts them. Routed parasitics stay on
 their nets when a cell changes size, so each trial size is timed by the tool
-itself. At each step the round tries every size of every tree buffer above a
-register within 20 ps of either end of the spread, keeps the one change that
-narrows the spread most (a lower level wins a near tie), and stops at
-0.20 ns, when no size gains 3 ps, or after 12 steps. No size may put the
-latest register past 1.8 ns. Only the nets of the resized buffers and of the
-round's hold buffers are routed again.
+itself. The round counts every clock pin that sign-off counts: flops and
+SRAMs at the rising edge, the 12 lockup latches at the falling edge that
+opens them. Its window is 1.56 to 1.78 ns at the slow corner, the clock
+check's bounds less 0.02 ns (latest pin) and 0.03 ns (skew) for the cells
+that move and the nets that are routed again. A pin outside the window adds
+the square of its distance to the window to a tail cost. At each step the
+round tries the next size down and up of every tree buffer above a pin
+outside the window, and keeps the one change that lowers the tail cost of
+the pins below that buffer most. It stops when no size lowers the cost, or
+after 40 steps. No size may put a pin past 1.8 ns. Narrowing the spread
+itself would need one change that moves every pin at an end, which a wide
+end never allows. Only the nets of the resized buffers and of the round's
+hold buffers are routed again.
 
 The project's clock check (``make check-chan-physical``) holds the
 partition to its targets on sign-off's parasitics: skew at most 0.25 ns at

@@ -29,8 +29,31 @@ proc trunk_chain {pin} {
   return $chain
 }
 
-proc trunk_spread {} {
-  set values [lsort -real [dict values [trunk_arrivals]]]
+# Every clock pin that sign-off counts, with the edge it counts: flops and
+# SRAMs at the rising edge, the lockup latches at the falling edge that
+# opens them, which comes up to 0.11 ns earlier than their rising edge.
+proc trunk_route_sinks {} {
+  set sinks [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} { dict set sinks $pin rise }
+  }
+  foreach pin [all_registers -level_sensitive -clock_pins] { dict set sinks $pin fall }
+  return $sinks
+}
+
+proc trunk_latency {pin edge} {
+  if {$edge eq "rise"} { return [get_property $pin arrival_max_rise] }
+  return [expr {[get_property $pin arrival_max_fall] - $::trunk_half_period}]
+}
+
+proc trunk_route_arrivals {sinks} {
+  set arrivals [dict create]
+  dict for {pin edge} $sinks { dict set arrivals $pin [trunk_latency $pin $edge] }
+  return $arrivals
+}
+
+proc trunk_spread {arrivals} {
+  set values [lsort -real [dict values $arrivals]]
   return [list [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 
@@ -56,7 +79,7 @@ proc trunk_tail_cost {pins arrivals low high} {
 }
 
 # Each step tries the next size down and up of every tree buffer above a
-# register outside the window, and keeps the one change that most lowers the
+# clock pin outside the window, and keeps the one change that most lowers the
 # tail cost of the registers below that buffer. Narrowing the spread itself
 # needs one change to move every register at an end, which a wide end never
 # allows. A change that takes a register past max_insertion, or a load past
@@ -64,11 +87,16 @@ proc trunk_tail_cost {pins arrivals low high} {
 # again, since a resized buffer also loads its parent.
 proc trunk_route_balance {masters leaf_masters low high max_insertion slew_limit leaf_slew_limit max_steps} {
   set db [ord::get_db]
-  set below [trunk_subtrees]
+  set ::trunk_half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+  set sinks [trunk_route_sinks]
+  set below [dict create]
+  dict for {pin edge} $sinks {
+    foreach inst [trunk_chain $pin] { dict lappend below [$inst getName] $pin }
+  }
   set changed {}
   for {set step 0} {$step < $max_steps} {incr step} {
-    set arrivals [trunk_arrivals]
-    lassign [trunk_spread] first last mean
+    set arrivals [trunk_route_arrivals $sinks]
+    lassign [trunk_spread $arrivals] first last mean
     set cost [trunk_tail_cost [dict keys $arrivals] $arrivals $low $high]
     puts [format "trunk balance: step %d, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, tail cost %.5f" \
       $step $first $last $mean [expr {$last - $first}] $cost]
@@ -94,7 +122,7 @@ proc trunk_route_balance {masters leaf_masters low high max_insertion slew_limit
         if {$master_name eq ""} continue
         $inst swapMaster [$db findMaster $master_name]
         set trial [dict create]
-        foreach pin $pins { dict set trial $pin [get_property $pin arrival_max_rise] }
+        foreach pin $pins { dict set trial $pin [trunk_latency $pin [dict get $sinks $pin]] }
         set slew [trunk_load_slew $inst]
         $inst swapMaster [$db findMaster $present]
         set latest [tcl::mathfunc::max {*}[dict values $trial]]
@@ -116,8 +144,12 @@ proc trunk_route_balance {masters leaf_masters low high max_insertion slew_limit
     $inst swapMaster [$db findMaster $master_name]
     dict set changed [$inst getName] $master_name
   }
-  lassign [trunk_spread] first last mean
+  set arrivals [trunk_route_arrivals $sinks]
+  lassign [trunk_spread $arrivals] first last mean
   puts [format "trunk balance: %d tree buffers resized, insertion %.3f to %.3f ns, skew %.3f ns" \
     [dict size $changed] $first $last [expr {$last - $first}]]
+  dict for {pin edge} $sinks {
+    if {$edge eq "fall"} { puts [format "trunk balance: %s at %.3f ns (falling edge)" [get_full_name $pin] [dict get $arrivals $pin]] }
+  }
   return $changed
 }
