@@ -56,7 +56,8 @@ $(CHAN_SYNTH_ODB): $(CHAN_BUILD)/stamps/1_synth.sha
 	$(CHAN_ORFS) synth
 
 # FLOORPLAN AND PLACEMENT
-$(eval $(call chan_stage,2_1_floorplan,$(CHAN_SYNTH_ODB),flow/common/well_space.tcl flow/common/nwell_extents.py))
+$(eval $(call chan_stage,2_1_floorplan,$(CHAN_SYNTH_ODB),flow/common/well_space.tcl flow/common/nwell_extents.py \
+  signoff/ptc_chan.limits.toml))
 $(eval $(call chan_stage,2_2_scan_replace,$(CHAN_BUILD)/2_1_floorplan.odb))
 $(eval $(call chan_stage,2_3_pdn,$(CHAN_BUILD)/2_2_scan_replace.odb))
 $(eval $(call chan_stage,3_1_global_place,$(CHAN_BUILD)/2_3_pdn.odb))

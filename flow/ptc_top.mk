@@ -101,7 +101,8 @@ TOP_STITCH ?= $(wildcard $(TOP_FLOW)/3_1b_scan_stitch.tcl)
 TOP_PLACED = $(if $(TOP_STITCH),3_1c_spares,3_1_global_place)
 export TOP_PLACED
 
-$(eval $(call top_stage,2_1_floorplan,$(TOP_RESULTS)/1_synth.v,$(TOP_VIEW_FILES) flow/common/well_space.tcl flow/common/nwell_extents.py))
+$(eval $(call top_stage,2_1_floorplan,$(TOP_RESULTS)/1_synth.v,$(TOP_VIEW_FILES) flow/common/well_space.tcl \
+  flow/common/nwell_extents.py signoff/ptc_top.limits.toml))
 $(eval $(call top_stage,2_2_scan_replace,$(TOP_RESULTS)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_pdn,$(TOP_RESULTS)/2_2_scan_replace.odb,flow/common/tm2_bus.tcl))
 $(eval $(call top_stage,3_1_global_place,$(TOP_RESULTS)/2_3_pdn.odb))

@@ -12,6 +12,22 @@ proc read_corner {corner macros} {
   }
 }
 
+# The die-area window of a level, from the die_area_um2 goal of its limits.
+proc die_area_window {limits} {
+  set file [open $limits]
+  set text [read $file]
+  close $file
+  set window {}
+  foreach goal [regexp -all -inline {\[\[goal\]\][^\[]*} $text] {
+    if {![regexp {figure\s*=\s*"die_area_um2"} $goal]} continue
+    if {[regexp {\nmin\s*=\s*([0-9_.]+)} $goal -> low] && [regexp {\nmax\s*=\s*([0-9_.]+)} $goal -> high]} {
+      set window [list [string map {_ {}} $low] [string map {_ {}} $high]]
+    }
+  }
+  if {![llength $window]} { error "no die_area_um2 goal with min and max in $limits" }
+  return $window
+}
+
 # One corner, the previous stage's database and one mode's constraints.
 proc load_stage {db_file sdc_file macros {corner slow}} {
   set_thread_count [expr {[info exists ::env(CHAN_THREADS)] ? $::env(CHAN_THREADS) : 6}]

@@ -44,10 +44,10 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The die is a 5:1 strip: the top region (830 um), then four partitions with
 # 20 um channels before each, and a 20 um strip of top rows north and south.
-# So 910 + 4 w = 5 (h + 40) for a partition of w x h, whose core holds the
-# cells and SRAMs at 52%. The core keeps 5 sites on the west and east and one
+# So 910 + 4 w = 5 (h + 40) for a partition of w x h, and h = 142 + 0.8 w.
+# The outline takes the middle of the die-area window of the limits, in
+# whole rows and sites. The core keeps 5 sites on the west and east and one
 # row on the south and north inside the outline.
-set utilisation 0.52
 foreach lib [$db getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} break
@@ -56,17 +56,17 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set margin_x [expr {5 * $site_width}]
 set margin_y $row_height
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set linear [expr {(710.0 + 8 * $margin_x - 10 * $margin_y) / 5.0}]
-set core_width [expr {(sqrt($linear * $linear + 3.2 * $core_area) - $linear) / 1.6}]
-set core_height [expr {round(($linear + 0.8 * $core_width) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+lassign [die_area_window signoff/ptc_chan.limits.toml] area_min area_max
+set die_goal [expr {($area_min + $area_max) / 2.0}]
+set die_width [expr {(sqrt(142.0 * 142.0 + 3.2 * $die_goal) - 142.0) / 1.6}]
+set core_height [expr {round((142.0 + 0.8 * $die_width - 2 * $margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {round(($die_goal / $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $margin_x}]
-set die_height [expr {$core_y1 + $margin_y}]
 set top_die_width [expr {830.0 + 4 * (20.0 + $die_width)}]
 set top_die_height [expr {$die_height + 2 * 20.0}]
 initialize_floorplan -site CoreSite \
@@ -245,6 +245,7 @@ puts [format "cell area %.0f um2 (flops at scan area), macro area %.0f um2" $cel
 puts [format "partition %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x0 $core_y0]
 puts [format "top die %.2f x %.2f um, aspect %.3f" $top_die_width $top_die_height [expr {$top_die_width / $top_die_height}]]
+puts [format "die area %.0f um2, window %.0f to %.0f um2" [expr {$die_width * $die_height}] $area_min $area_max]
 puts [format "utilisation %.1f%% of the core" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "SRAM column %.2f um with its halo, east column %.2f um, band A %.2f um, band B %.2f um" \
   $column_width $east_width $band_a $band_b]

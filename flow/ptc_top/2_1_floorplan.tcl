@@ -57,9 +57,10 @@ set die_height [expr {$chan_height + 2 * $strip}]
 
 # The die area sets the top region's width: the die is the region, four
 # partitions with their channels and a strip as wide as a channel east of
-# u_chan3, which gives its idle east link pins room. 8,324,000 um2 is the
-# outline of every layout signed off so far.
-set area_goal 8324000
+# u_chan3, which gives its idle east link pins room. The die takes the middle
+# of the die-area window of the limits.
+lassign [die_area_window $::env(PROJECT_DIR)/signoff/ptc_top.limits.toml] area_min area_max
+set area_goal [expr {($area_min + $area_max) / 2.0}]
 set partition_row [expr {4 * ($channel + $chan_width) + $channel}]
 set region_width [expr {floor(($area_goal / $die_height - $partition_row) / $site_width) * $site_width}]
 set die_width [expr {$region_width + $partition_row}]
@@ -256,7 +257,7 @@ set core_area [expr {$die_width * $die_height - 4 * $chan_width * $chan_height}]
 puts [format "die %.2f x %.2f um, aspect %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "top region %.2f um wide; partitions %.2f x %.2f um; channels and east strip %s um; strips %.2f um" \
   $region_width $chan_width $chan_height [join [lmap gap $channels {format %.2f $gap}] ", "] $strip]
-puts [format "die area %.0f um2, goal %d um2" [expr {$die_width * $die_height}] $area_goal]
+puts [format "die area %.0f um2, goal %.0f um2" [expr {$die_width * $die_height}] $area_goal]
 if {$die_width * $die_height > $area_goal} {
   puts "ERROR: the die is over the area goal"
   set fits 0
