@@ -59,7 +59,8 @@ proc spare_keepouts {halo} {
 }
 
 # A point inside a keep-out box moves to the nearest of its edges that lies in
-# the core, and again until it is in no box.
+# the core, and again until it is in no box. Beside the core's edge it moves
+# only as far as the core allows, which may be less than 6 um past the box.
 proc spare_free_point {x y boxes core} {
   lassign $core cx0 cy0 cx1 cy1
   for {set round 0} {$round < 8} {incr round} {
@@ -68,8 +69,12 @@ proc spare_free_point {x y boxes core} {
       lassign $box x0 y0 x1 y1
       if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
       set best {}
-      foreach {nx ny} [list [expr {$x0 - 6}] $y [expr {$x1 + 6}] $y $x [expr {$y0 - 6}] $x [expr {$y1 + 6}]] {
+      set cx [expr {min(max($x, $cx0 + 10), $cx1 - 10)}]
+      set cy [expr {min(max($y, $cy0 + 2), $cy1 - 4)}]
+      foreach {nx ny} [list [expr {max($x0 - 6, $cx0 + 10)}] $cy [expr {min($x1 + 6, $cx1 - 10)}] $cy \
+          $cx [expr {max($y0 - 6, $cy0 + 2)}] $cx [expr {min($y1 + 6, $cy1 - 4)}]] {
         if {$nx < $cx0 + 10 || $nx > $cx1 - 10 || $ny < $cy0 + 2 || $ny > $cy1 - 4} continue
+        if {$nx > $x0 && $nx < $x1 && $ny > $y0 && $ny < $y1} continue
         set d [expr {abs($nx - $x) + abs($ny - $y)}]
         if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $nx $ny] }
       }
