@@ -661,13 +661,14 @@ jitter allowed over the span, that is X >= 1 - 8 / S for a span of S cycles.
 Floorplan
 ---------
 
-The die is a 5:1 strip, 6,515.04 x 1,277.64 um (8,323,876 um2, aspect
-5.10). From the west it holds the top region, P0 to P3 with a channel
+The die is a 5:1 strip, 6,734.88 x 1,323.00 um (8,910,246 um2, aspect
+5.09). From the west it holds the top region, P0 to P3 with a channel
 before each, and a strip as wide as a channel east of P3, which gives P3's
 idle east link pins room. A strip of top-level rows runs along the north and
-the south edge of the partition row. The die-area goal is 8,324,000 um2, the
-outline that 54% top utilisation gives with the partitions at their measured
-outline, so the top region takes whatever width the goal leaves.
+the south edge of the partition row. Each level's outline takes the middle
+of its die-area window (1,804,000 to 1,873,000 um2 for the partition,
+8,745,000 to 9,076,000 um2 for the die), and the top region takes whatever
+width the die's goal leaves.
 
 .. list-table::
    :header-rows: 1
@@ -676,8 +677,9 @@ outline, so the top region takes whatever width the goal leaves.
      - derivation
      - value
    * - partition
-     - measured cell area at 52%, aspect of the die 5:1
-     - 1,376.16 x 1,239.84 um
+     - 1,838,500 um2 with h = 142 + 0.8 w (aspect of the die 5:1), in whole
+       rows and sites
+     - 1,430.40 x 1,285.20 um
    * - channel, east strip
      - whole sites of 0.48 um, at most 20 um
      - 19.68 um
@@ -686,17 +688,17 @@ outline, so the top region takes whatever width the goal leaves.
        where the outer rails' vias reach 0.63 um past the rows
      - 18.90 um
    * - die height
-     - 1,239.84 + 2 x 18.90
-     - 1,277.64 um
+     - 1,285.20 + 2 x 18.90
+     - 1,323.00 um
    * - partition row
-     - 4 x (19.68 + 1,376.16) + 19.68
-     - 5,603.04 um
+     - 4 x (19.68 + 1,430.40) + 19.68
+     - 5,820.00 um
    * - top region
-     - 8,324,000 / 1,277.64 - 5,603.04 = 912.10 um, in whole sites
-     - 912.00 um
+     - 8,910,500 / 1,323.00 - 5,820.00 = 915.04 um, in whole sites
+     - 914.88 um
    * - die width
-     - 912.00 + 5,603.04
-     - 6,515.04 um
+     - 914.88 + 5,820.00
+     - 6,734.88 um
 
 Channels and strips are whole sites and rows, so the partitions' pins lie
 on the top's routing tracks (Metal1 to Metal5 at 0.48 um by 0.42 um).
@@ -733,7 +735,7 @@ Both logs lie along the die edges with their pins towards the logic between
 them, so no net has to cross a log. Over an SRAM only Metal5 can carry a
 signal (it blocks Metal1 to Metal4, and the grid's straps and vias leave
 TopMetal1 unusable), so a log is a wall for every net that runs north to
-south. The top region is 87.5 um wider than a log with its side halos, and
+south. The top region is 90.4 um wider than a log with its side halos, and
 that column is the only way past a log other than the channel.
 
 .. list-table::
@@ -748,26 +750,26 @@ that column is the only way past a log other than the channel.
    * - ``u_log1``
      - R0, pins down, 13 um inside the north edge, its side halo ending at
        the region's east edge
-     - 107.52 to 892.00, 1,073.30 to 1,264.64
+     - 110.40 to 894.88, 1,118.66 to 1,310.00
    * - logic band
      - between the halos, full width
-     - 0 to 912.00, 244.34 to 1,033.30
+     - 0 to 914.88, 244.34 to 1,078.66
    * - beam column
      - west of ``u_log1``'s halo
-     - 0 to 87.52, 1,033.30 to 1,273.86
+     - 0 to 90.40, 1,078.66 to 1,319.22
    * - beam pocket
      - north ten rows of the beam column, the rest of the column holds no
        cells
-     - 0 to 87.52, 1,236.06 to 1,273.86
+     - 0 to 90.40, 1,281.42 to 1,319.22
    * - trunk column
      - east of ``u_log0``'s halo
-     - 824.64 to 912.00, 3.78 to 244.34
+     - 824.64 to 914.88, 3.78 to 244.34
 
-``u_log1``'s side halo reaches x = 912.00, so the channel from the region to
+``u_log1``'s side halo reaches x = 914.88, so the channel from the region to
 P0 is 19.68 um as between the partitions. The two rows above ``u_log1`` hold
 spare groups only, since a soft blockage keeps global placement out of them. The link endpoint sits at the east edge of the band facing P0's
-link pins (y = 816.80 to 1,006.64 um). The AXI slave sits near the west pins,
-which lie between the logs (y = 264 to 1,013 um), the correction unit in the
+link pins (y = 851.34 to 1,041.18 um). The AXI slave sits near the west pins,
+which lie between the logs (y = 264 to 1,059 um), the correction unit in the
 middle of the band, and the log controller between the logs' pin edges.
 
 Pins and the beam stream
@@ -776,8 +778,8 @@ Pins and the beam stream
 AXI, ``irq``, ``aclk``, ``rst_n`` and test pins are on the west edge between
 the logs. ``adcN_data`` is on the south edge under partition N's own
 ``adc_data`` pins, and ``clk`` at the middle of the south edge
-(x = 3,257.52 um). The beam stream's 194 pins are on the north edge over the
-beam column and ``u_log1``'s west halo (x = 0 to 107.52 um), on Metal2 and
+(x = 3,367.68 um). The beam stream's 194 pins are on the north edge over the
+beam column and ``u_log1``'s west halo (x = 0 to 110.40 um), on Metal2 and
 Metal4 at 0.96 um, which gives 224 places.
 
 Each beam output has a port buffer (``sg13g2_buf_4``, 193 in all), placed
@@ -818,7 +820,7 @@ tracks, and straps take their own width from each figure below.
      - tracks (kept by global route)
      - nets
    * - north strip, over the partitions
-     - east-west, 6,515 um
+     - east-west, 6,735 um
      - Metal3 45 (36) and Metal5 45 (45), 81 in all, about 55 at a strap
        pair
      - 29 (12 chain hops, 12 chain returns, 5 controls)
@@ -827,10 +829,10 @@ tracks, and straps take their own width from each figure below.
      - 81, about 55 at a strap pair
      - 29 (12 chain entries, 12 returns, 5 controls)
    * - south strip
-     - east-west, 6,515 um
+     - east-west, 6,735 um
      - 81, about 55 at a strap pair
      - the clock trunk, 14 ADC nets a partition running north
-   * - beam column with ``u_log1``'s west halo, 107.5 um
+   * - beam column with ``u_log1``'s west halo, 110.4 um
      - north-south, 240 um
      - Metal2 224 (78), Metal4 224 and TopMetal1 47 (33), about 280 in all
        after two strap pairs
@@ -920,24 +922,25 @@ Supply
        pairs)
    * - VSS bus
      - TopMetal2, 19 um
-     - y = 1,204.74 to 1,223.74, over the partitions' TopMetal1 supply pins
+     - y = 1,250.10 to 1,269.10, over the partitions' TopMetal1 supply pins
    * - VDD bus
      - TopMetal2, 19 um
-     - y = 1,229.74 to 1,248.74
+     - y = 1,275.10 to 1,294.10
    * - north strip lines
      - TopMetal2, 3.56 um, 2.5 um apart
-     - VSS y = 1,262.46 to 1,266.02, VDD y = 1,268.52 to 1,272.08
+     - VSS y = 1,307.82 to 1,311.38, VDD y = 1,313.88 to 1,317.44
    * - VDD taps
      - TopMetal2 stubs 20 um wide from the VDD bus to the north edge, the pin
        on their northern 10 um
-     - x = 446 to 466 over the top region, and over the middle of each
-       partition (1,609.76, 3,005.60, 4,401.44 and 5,797.28 to 20 um more)
+     - x = 447.44 to 467.44 over the top region, and over the middle of
+       each partition (1,639.76, 3,089.84, 4,539.92 and 5,990.00 to 20 um
+       more)
    * - VSS taps
      - TopMetal2 stubs 20 um wide from the VSS bus to the north edge, the pin
        on their northern 10 um
-     - over the middle of each channel (x = 911.84, 2,307.68, 3,703.52 and
-       5,099.36 to 20 um more) and over the east strip, flush with the east
-       edge (6,495.04 to 6,515.04)
+     - over the middle of each channel (x = 914.72, 2,364.80, 3,814.88 and
+       5,264.96 to 20 um more) and over the east strip, flush with the east
+       edge (6,714.88 to 6,734.88)
    * - log supply
      - Metal5 straps over each log every four rows, joined to its Metal4
        supply pins and to the TopMetal1 straps

@@ -117,7 +117,7 @@ foreach entry $partitions {
 # u_log1 13 um inside the north edge, pins down, its side halo reaching the
 # region's east edge, so that the channel to u_chan0 stays 19.68 um. Both face
 # the top's logic between them, so no net has to cross a log, and over an
-# SRAM only Metal5 runs, east to west. The column of 87.5 um west of u_log1
+# SRAM only Metal5 runs, east to west. The column west of u_log1
 # takes the beam stream's nets from the north edge down to the logic, and the
 # halo and channel east of it the north strip's nets. Upright logs (R90) were
 # tried: global placement took their pins 297 um from where they are, half
