@@ -9,6 +9,17 @@ set start [clock seconds]
 buffer_scan_outputs
 buffer_input_pins
 
+# The input pins' buffers are legalised beside their pins first and then
+# stay there, so that the tree and the hold buffers behind them are placed
+# round them. Left free, the legaliser pushed 47 of them up to 61 um from
+# their pins to make room for the hold buffers of the west link inputs.
+detailed_placement
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+  if {[$bterm getName] eq "clk"} continue
+  foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setPlacementStatus FIRM }
+}
+
 # CLOCK SINKS
 # Every load of the pin buffer's net: registers, the SRAM clock pins and the
 # clock gates.
@@ -190,9 +201,10 @@ report_checks -path_delay min -group_path_count 10 -format end
 
 if {[check_input_pins] > 0} { error "an input pin's first cell is not its buffer" }
 
-# The input pins' buffers stay as they are from here: the legaliser had moved
-# one 15 um from its pin to make room for a hold buffer at global route. The
-# clock pin's buffer is the tree's root, which the balance round may resize.
+# The input pins' buffers keep their size too from here: the legaliser had
+# moved one 15 um from its pin to make room for a hold buffer at global
+# route. The clock pin's buffer is the tree's root, which the balance round
+# may resize.
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
   if {[$bterm getName] eq "clk"} continue
