@@ -14,10 +14,15 @@ buffer_input_pins
 # round them. Left free, the legaliser pushed 47 of them up to 61 um from
 # their pins to make room for the hold buffers of the west link inputs.
 detailed_placement
+set pin_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
   if {[$bterm getName] eq "clk"} continue
-  foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setPlacementStatus FIRM }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    $inst setPlacementStatus FIRM
+    dict set pin_buffers [$inst getName] [[$inst getMaster] getName]
+  }
 }
 
 # CLOCK SINKS
@@ -181,6 +186,13 @@ report_slack "after setup repair"
 free_test_controls
 sram_hold_repair
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# A pin buffer that repair resized may overlap its neighbours, so it alone is
+# legalised again.
+dict for {name master} $pin_buffers {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[[$inst getMaster] getName] ne $master} { $inst setPlacementStatus PLACED }
+}
 detailed_placement
 check_placement -verbose
 global_connect
