@@ -40,13 +40,16 @@ detailed_placement
 
 # GLOBAL ROUTE AND REPAIR
 # The routes follow the repair incrementally. Setup repair resumes without
-# new buffers, then hold with the test controls free.
+# new buffers, then hold with the test controls free. The incremental route
+# starts on a route that may overflow, so that a few gcells at the west pins
+# (8 overflowing by one on the die of signoff-clean-7) are left to detailed
+# routing and reported below; more capacity there gave 81.
 set_top_route_adjustments
 pin_access
 global_route -congestion_report_file $reports/5_1b_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_slack "global route, rebuffer chains removed"
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_buffering
 hold_repair
 detailed_placement
@@ -82,7 +85,7 @@ puts "antenna nets after repair at global route: $antenna_nets"
 # would drop the repair's jumpers. Global route writes its congestion report
 # only when it finds congestion.
 file delete -force $reports/5_1b_congestion_final.rpt
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 global_route -end_incremental -congestion_report_file $reports/5_1b_congestion_final.rpt -allow_congestion
 set overflows 0
 if {[file exists $reports/5_1b_congestion_final.rpt]} {

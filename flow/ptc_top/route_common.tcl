@@ -215,30 +215,6 @@ proc set_top_route_adjustments {} {
       set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
   }
-
-  # The west pins enter on Metal3 at 0.96 um and their nets turn north and
-  # south at once, so the first two gcell columns along them keep every track
-  # of Metal2 to Metal4. With the region's figures there, 8 gcells at the
-  # edge overflowed by one and the incremental route of the repair stopped
-  # (GRT-0232).
-  set low 1e12
-  set high -1e12
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pin [$bterm getBPins] {
-      set box [$pin getBBox]
-      if {[$box xMin] != [$die xMin]} continue
-      set low [expr {min($low, double([$box yMin]) / $dbu)}]
-      set high [expr {max($high, double([$box yMax]) / $dbu)}]
-    }
-  }
-  if {$high > $low} {
-    set edge [list 0.0 [expr {max(0.0, floor($low / $gcell - 1) * $gcell)}] [expr {2 * $gcell}] \
-      [expr {ceil($high / $gcell + 1) * $gcell}]]
-    foreach layer {Metal2 Metal3 Metal4} {
-      set_global_routing_region_adjustment $edge -layer $layer -adjustment 0.0
-    }
-    puts [format "west pins: no adjustment on Metal2 to Metal4 over (%.2f %.2f %.2f %.2f) um" {*}$edge]
-  }
 }
 
 # The edge of a macro that holds its signal pins.
