@@ -30,7 +30,8 @@ reviews. That review worked from the statement of work, the specification
 and the floorplan plan alone, before the floorplan was built. Rows F9 to F11
 are faults that the runs of the rebuild showed (``runs/top-route-19.rst``,
 ``runs/chan-route-7.rst``, ``runs/signoff-clean-1.rst``). Rows F12 to F16
-are faults of the RTL, the fill and the checks of ``signoff-clean-4``, each
+are faults of the RTL, the fill and the checks of ``signoff-clean-4``, and
+rows F17 to F20 faults of the layout and flow of ``signoff-clean-5``, each
 with the case that shows it.
 
 Rows M1 to M3 are the mutants that the benches leave alive. They come from
@@ -253,17 +254,15 @@ the same run on ``signoff/ptc_chan.toml``.
        buffers on the routed, extracted tree (``runs/chan-trunk-trial.rst``).
        The project's clock check takes the targets as its bounds.
      - ``make check-chan-physical`` (clock tree, both corners and modes)
-     - fail. The fix no longer holds the tree to its targets. Over the 4,390
-       flop and SRAM clock pins on sign-off's parasitics the project's clock
-       check reads 1.495 to 1.828 ns and 0.334 ns of skew at slow, over both
-       bounds (1.8 and 0.25 ns), in both modes. The fast corner passes with
-       0.617 to 0.753 ns and 0.136 ns. The clock balance round found no
-       buffer size that narrows the spread and changed nothing. Sign-off's
-       ``clock_skew_ns`` reads 0.418 ns with the 12 lockup latches
-       (``chan-signoff-9``, ``signoff/pending`` ``chan_clock_tree``). Tree
-       cells 19,115 um2 against 89,082 (21%), clock network power at the
-       workload 6.05 mW against 18.65 mW, the partition 35.46 against
-       48.2 mW (``chan-signoff-9``).
+     - pass. Over the 4,390 flop and SRAM clock pins on sign-off's parasitics
+       the project's clock check reads 1.568 to 1.790 ns and 0.222 ns of skew
+       at the slow corner, and 0.602 to 0.706 ns and 0.104 ns at the fast
+       one, in both modes. Sign-off's ``clock_skew_ns`` reads 0.211 ns with
+       the 12 lockup latches (``chan-signoff-10``). The clock balance round
+       resized 10 buffers (review row F20). Tree cells 20,817 um2 against
+       89,082 (23%, stage ``5_6_clock_balance``). Clock network power at the
+       workload 6.47 mW against 18.65 mW for the first tree, the partition
+       35.74 against 48.2 mW (``chan-signoff-10``).
    * - F3
      - The top's tree was balanced on placement estimates that put ``clk``'s
        tree 0.6 ns longer than extraction did, so the partitions' registers
@@ -476,6 +475,75 @@ the same run on ``signoff/ptc_chan.toml``.
        On the merged GDS of ``signoff-clean-5``: no marker in 608 rules
        between or within the levels, and 4,608 off-grid Metal1 pin markers
        inside the kit's SRAM layouts, listed apart
+   * - F17
+     - In ``signoff-clean-5`` the partition's outline grew by one row, so the
+       row above ``u_fir_hist`` was flipped and carried its NWell 1.27 um
+       from the SRAM's: 64 NW.b1 markers in sign-off's ``drc``. Any SRAM
+       edge meets a flipped row at some outline height.
+     - high
+     - Each SRAM moves off its die edge, or towards its band, until every
+       row above and below it keeps 1.8 um of PWell between the row's NWell
+       and the SRAM's, with a flipped row's NWell on its south side. The
+       rule and the NWell extents come from the kit's rule table and
+       layouts (``flow/common/well_space.tcl``), at both levels. The
+       floorplan-widths check fails any row within the rule.
+     - sign-off ``drc`` at both levels, ``make check-chan-physical`` and
+       ``make check-top-physical`` (floorplan widths)
+     - no NW.b1 marker in ``chan-signoff-10``'s ``drc``. The floorplan moved
+       ``u_lo_cos`` 1.39 um north, and ``make check-chan-physical`` passes
+       (floorplan widths, 0 rows within the rule at each SRAM). On
+       ``signoff-clean-5``'s partition the check fails (``ROW_325`` at
+       1.27 um)
+   * - F18
+     - The merged DRC of ``signoff-clean-5`` found no NW.b1 marker where
+       sign-off found 64. Sign-off's DRC reads the kit SRAMs without their
+       taps (in ``u_fir_hist``'s box its copy holds no Activ, Contact or
+       GatPoly and half of the kit's NWell), so it takes an SRAM's NWell as
+       a net apart from the rows'. The merged DRC reads the built GDS, in
+       which the SRAM ties its NWell to the supply that the grid joins to
+       the rows' VDD, and judges the same 1.27 um by NW.b (0.62 um, one
+       net). The merged check alone would pass a space that sign-off fails.
+     - medium
+     - None in the merged check, which reads the layout as built. The
+       floorplan holds sign-off's stricter reading at every SRAM edge at
+       both levels (F17).
+     - the kit's ``nwell`` table on ``signoff-clean-5``'s partition GDS, in
+       deep and in flat mode; as F17
+     - no NW.b1 marker in either mode on the built GDS, against 322 report
+       items (64 counted) in sign-off's copy. In ``signoff-clean-7``
+       sign-off's ``drc`` finds none (``chan-signoff-10``)
+   * - F19
+     - In ``signoff-clean-5`` ``u_mixer/_13908_`` (``sg13g2_xor2_1``)
+       drove a flop 374 um away at 2.80 ns of slew against 2.51 ns at the
+       slow corner. The ECO rounds' design repair times the nets it changes
+       on wire-load estimates (EST-0027), and no stage after global route
+       repaired slew on the routed wires.
+     - high
+     - Each ECO round, at both levels, buffers every net whose routed slew
+       passes the Liberty limit less 10% with an ``sg13g2_buf_8`` beside its
+       driver (``eco_repair_routed_slew`` in ``flow/common/eco.tcl``).
+     - ``tests/flow/routed_slew.sh``, sign-off ``electrical``
+     - no net over 2.257 ns in any ECO round of ``signoff-clean-7`` and
+       ``tests/flow/routed_slew.sh`` passes on its last routed database;
+       ``electrical`` passes in ``chan-signoff-10``. On ``signoff-clean-5``'s
+       last routed database the test fails on ``u_mixer/_00043_`` at
+       2.803 ns
+   * - F20
+     - In ``signoff-clean-5`` the partition's tree read 1.495 to 1.828 ns
+       and 0.334 ns of skew over its flops and SRAMs at the slow corner, and
+       sign-off's ``clock_skew_ns`` 0.418 ns with the lockup latches. The
+       clock balance round kept only a change that narrowed the whole
+       spread, which no single resize does when several branches share an
+       end, and it did not count the latches.
+     - high
+     - The round lowers a tail cost, the squared distance of every pin
+       outside 1.56 to 1.78 ns, one resize a step, and counts the lockup
+       latches at the falling edge that opens them.
+     - ``make check-chan-physical`` (clock tree), sign-off ``clocks``
+     - pass: 1.568 to 1.790 ns, skew 0.222 ns at the slow corner and
+       0.104 ns at the fast one (``make check-chan-physical`` on
+       ``signoff-clean-7``), and ``clock_skew_ns`` 0.211 ns with the latches
+       (``chan-signoff-10``). The round resized 10 buffers
    * - P1
      - The north strip goes back to 18.90 um, the width at which a trial
        global route of the first floorplan overflowed, with the same 29 nets.

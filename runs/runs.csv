@@ -61,3 +61,7 @@ signoff-clean-4,ptc_chan,dac4e43,final (one make signoff from an empty build fol
 signoff-clean-4,ptc_top,dac4e43,final (one make signoff from an empty build folder at 3c917af; top-signoff-7),+0.304 (sign-off),0.000,+0.068,0,0 (drc),541812 (cell area),databases equal signoff-clean-3's byte for byte; SIGNOFF PASS 31 checks; make signoff: PASS in one invocation (3 h 9 min)
 signoff-clean-5,ptc_chan,e83864f,final (make signoff from an empty build folder at e83864f; stopped twice in the first ECO round and run again from the tree stage at 5c5e71d; chan-signoff-9),+0.076 (sign-off),0.000,+0.043,0,64 (drc: NW.b1),734493 (cell area),SIGNOFF FAIL on drc (NW.b1 above u_fir_hist; the taller outline flips the row over it) electrical (one net 2.80 ns against 2.51 ns) goals (die area under the window) and record; clock tree 0.334 ns skew and 1.828 ns insertion at slow (project check fails)
 tm2-layer-0407d17,ptc_top,dac4e43,2_3_pdn and fill of both levels (clone at 0407d17 with the top's estimated views at 12-bit scan ports; fill of that commit on each level's 2_3_pdn.odb; tests/flow/tm2_layer.sh),,,,,874 (TM2Fil.c 436; TM2Fil.b 438),,the merged TopMetal2 layer of the previous layout by flow/checks/merged_drc.sh; the same for signoff-clean-5 reads none
+trunk-balance-tail,ptc_chan,e83864f,5_6_clock_balance (trial on signoff-clean-5's 5_5_eco with its SPEF; sizes chosen and not routed),,,,,,,tail-cost balance over 1.56 to 1.78 ns: 6 resizes took flops and SRAMs from 1.495-1.828 (0.334) to 1.590-1.794 (0.204); with the lockup latches at their opening edge 15 resizes and 1.522-1.793 over every counted pin (was 1.389-1.828); adopted
+nwell-tables-clean-5,ptc_chan,e83864f,kit nwell table on signoff-clean-5's ptc_chan final.gds (deep and flat mode; copies with the kit SRAMs reduced to NWell and outline),,,,,0 NW.b1 in every copy,,sign-off's own copy of that GDS gives 322 NW.b1 items (64 counted); its SRAMs lack Activ Cont GatPoly and half their NWell; not adopted as a merged check
+signoff-clean-6,ptc_chan,e83864f,5_2_detail_route (make signoff from an empty build folder at 6125e8e; stopped in detailed route),,,,0 (global route),,,old outlines under the die-area windows; stopped to size both outlines into their windows; not used
+signoff-clean-7,ptc_chan,e83864f,final (make signoff from an empty build folder at d3912d0; stopped five times and run again from the stage that changed; chan-signoff-10),+0.150 (sign-off),0.000,+0.086,0,0 (drc),738922 (cell area),1430.40 x 1285.20 um (1838350 um2 in the window); SIGNOFF FAIL on record alone (core and die area moved with the outline); clock tree 1.568-1.790 ns and 0.222 ns at slow (project check passes); clock_skew_ns 0.211 ns

@@ -1,17 +1,17 @@
 name,figure,value
 ptc_chan,bench_samples_per_cycle,1
-ptc_chan,cell_area_um2,734493
-ptc_chan,core_area_um2,1.69152e+06
-ptc_chan,die_area_um2,1.70784e+06
+ptc_chan,cell_area_um2,738922
+ptc_chan,core_area_um2,1.8214e+06
+ptc_chan,die_area_um2,1.83835e+06
 ptc_chan,excepted_endpoints,0
 ptc_chan,exceptions,4
-ptc_chan,hold_slack_ns,0.042785
+ptc_chan,hold_slack_ns,0.085532
 ptc_chan,period_ns,8.505
-ptc_chan,power_mw,35.4617
-ptc_chan,setup_slack_ns,0.076076
+ptc_chan,power_mw,35.7421
+ptc_chan,setup_slack_ns,0.149622
 ptc_chan,synth_cells,42435
 ptc_chan,timed_endpoints,18513
-ptc_chan,wire_length_um,2.14093e+06
+ptc_chan,wire_length_um,2.17476e+06
 ptc_top,bench_correction_latency_cycles,148
 ptc_top,bench_cycles,28968
 ptc_top,bench_samples_per_cycle,1
