@@ -11,22 +11,23 @@ are given in the interface specification and the behaviour behind them in
 the specification.
 
 Every figure in these notes comes from the databases of the build
-``signoff-clean-5`` (``make signoff`` of RTL ``e83864f`` with the flow of
-``5c5e71d``), its sign-off runs ``chan-signoff-9`` and ``top-signoff-8`` and
-the project's checks inside ``make signoff``, unless a run or database is
-named beside it. Neither level of this build is signed off.
-``chan-signoff-9`` fails on ``drc`` (64 NW.b1 markers above ``u_fir_hist``),
-``electrical`` (one net of ``u_mixer`` over the slew limit at the slow
-corner), ``goals`` (die area under its window) and ``record``, and
-``top-signoff-8`` stops with an error on ``lvs``, since no signed-off run
-shows ``ptc_chan`` clean.
+``signoff-clean-7`` (``make signoff`` of RTL ``e83864f`` with the flow of
+``c2443a4``), its sign-off runs ``chan-signoff-10`` (partition) and
+``top-signoff-9`` (top) and the project's checks on its final databases,
+unless a run or build is named beside it. ``chan-signoff-10`` judges
+``ptc_chan`` on its final database and GDS, and ``top-signoff-9`` judges
+``ptc_top`` with the four partitions as black boxes, which it accepts only
+on a passing run of the partition's own. Both fail on ``record`` alone, and
+the top's also on ``levels``, since the new outlines moved the recorded core
+and die areas; the same runs with ``--record`` on the same databases
+(``chan-signoff-11``, ``top-signoff-10``) renew the record.
 
 Outline and pins
 ----------------
 
-The die is 6,495.84 x 1,281.42 um (8,323,899 um2, aspect 5.07). From the
-west it holds the top region (904.32 um wide) with the two logs, then
-``u_chan0`` to ``u_chan3`` in a row, each 1,373.28 x 1,243.62 um. A channel
+The die is 6,734.88 x 1,323.00 um (8,910,246 um2, aspect 5.09). From the
+west it holds the top region (914.88 um wide) with the two logs, then
+``u_chan0`` to ``u_chan3`` in a row, each 1,430.40 x 1,285.20 um. A channel
 of 19.68 um lies west of each partition, and a strip of the same width east
 of ``u_chan3``. Strips of top-level rows, 18.90 um high, run along the north
 and south edges.
@@ -34,7 +35,7 @@ and south edges.
 The boxes and pin spans below are read from the top's final database
 (``build/ptc_top/final.odb``). In the GDS, the NWell and pSD shapes of the
 cells at the ends of the rows reach up to 0.24 um beyond the west and east
-edges of the die (bounding box -0.24 to 6,496.08 um), so the chip must keep
+edges of the die (bounding box -0.24 to 6,735.12 um), so the chip must keep
 the block's neighbours that far clear on those layers. Everything else lies
 inside the die.
 
@@ -44,17 +45,17 @@ inside the die.
    * - instance
      - box (um)
    * - ``u_chan0``
-     - (924.00, 18.90) to (2,297.28, 1,262.52)
+     - (934.56, 18.90) to (2,364.96, 1,304.10)
    * - ``u_chan1``
-     - (2,316.96, 18.90) to (3,690.24, 1,262.52)
+     - (2,384.64, 18.90) to (3,815.04, 1,304.10)
    * - ``u_chan2``
-     - (3,709.92, 18.90) to (5,083.20, 1,262.52)
+     - (3,834.72, 18.90) to (5,265.12, 1,304.10)
    * - ``u_chan3``
-     - (5,102.88, 18.90) to (6,476.16, 1,262.52)
+     - (5,284.80, 18.90) to (6,715.20, 1,304.10)
    * - ``u_log0`` (MX)
      - (20.16, 13.00) to (804.64, 204.34)
    * - ``u_log1`` (R0)
-     - (99.84, 1,077.08) to (884.32, 1,268.42)
+     - (110.40, 1,118.66) to (894.88, 1,310.00)
 
 Signal pins are 0.20 um wide and sit on three edges. The east edge has
 none. The span is measured along the edge, x on the north and south edges
@@ -71,111 +72,112 @@ and y on the west edge. The supply taps are also on the north edge (section
    * - ``adc0_data[13:0]``
      - south
      - Metal2
-     - 1,546.46 to 1,571.62
+     - 1,557.02 to 1,582.18
    * - ``adc1_data[13:0]``
      - south
      - Metal2
-     - 2,939.42 to 2,964.58
+     - 3,007.58 to 3,032.74
    * - ``clk``
      - south
      - Metal2
-     - 3,248.06 to 3,248.26
+     - 3,367.58 to 3,367.78
    * - ``adc2_data[13:0]``
      - south
      - Metal2
-     - 4,332.38 to 4,357.54
+     - 4,457.18 to 4,482.34
    * - ``adc3_data[13:0]``
      - south
      - Metal2
-     - 5,725.34 to 5,750.50
+     - 5,907.74 to 5,932.90
    * - ``s_axi_rresp[1:0]``
      - west
      - Metal3
-     - 264.92 to 648.16
+     - 264.92 to 639.34
    * - ``scan_out[13:0]``
      - west
      - Metal3
-     - 266.18 to 1,016.08
+     - 266.18 to 1,057.66
    * - ``s_axi_bresp[1:0]``
      - west
      - Metal3
-     - 268.70 to 672.10
-   * - ``aclk``
+     - 268.70 to 617.92
+   * - ``s_axi_wready``
      - west
      - Metal3
-     - 571.10
-   * - ``s_axi_araddr[15:0]``
-     - west
-     - Metal3
-     - 572.36 to 985.84
-   * - ``s_axi_awaddr[15:0]``
-     - west
-     - Metal3
-     - 573.62 to 979.54
-   * - ``s_axi_wdata[31:0]``
-     - west
-     - Metal3
-     - 574.88 to 709.90
+     - 592.52
    * - ``s_axi_rdata[31:0]``
      - west
      - Metal3
-     - 576.14 to 697.30
-   * - ``s_axi_awvalid``, ``s_axi_arvalid``
+     - 593.78 to 714.94
+   * - ``s_axi_wdata[31:0]``
      - west
      - Metal3
-     - 583.70, 584.96
+     - 595.04 to 730.06
+   * - ``s_axi_awaddr[15:0]``
+     - west
+     - Metal3
+     - 597.56 to 1,021.12
+   * - ``s_axi_araddr[15:0]``
+     - west
+     - Metal3
+     - 598.82 to 1,027.42
+   * - ``s_axi_awready``
+     - west
+     - Metal3
+     - 603.86
    * - ``s_axi_wstrb[3:0]``
      - west
      - Metal3
-     - 587.48 to 707.38
-   * - ``s_axi_rvalid``, ``s_axi_awready``, ``s_axi_wready``
+     - 607.64 to 718.72
+   * - ``irq``, ``s_axi_bready``, ``s_axi_arvalid``
      - west
      - Metal3
-     - 591.26, 597.56, 607.64
-   * - ``s_axi_bready``, ``s_axi_bvalid``, ``irq``
+     - 626.54, 647.96, 653.00
+   * - ``rst_n``, ``s_axi_rvalid``, ``s_axi_arready``
      - west
      - Metal3
-     - 621.50, 629.06, 630.32
-   * - ``s_axi_arready``, ``rst_n``
+     - 663.08, 666.86, 676.94
+   * - ``s_axi_awvalid``, ``s_axi_bvalid``
      - west
      - Metal3
-     - 635.36, 641.66
-   * - ``s_axi_rready``, ``s_axi_wvalid``
+     - 693.32, 695.84
+   * - ``s_axi_rready``, ``s_axi_wvalid``, ``aclk``
      - west
      - Metal3
-     - 698.36, 703.40
+     - 716.00, 727.34, 731.12
    * - ``test_mode``
      - west
      - Metal3
-     - 969.26
+     - 1,010.84
    * - ``scan_in[13:0]``
      - west
      - Metal3
-     - 970.52 to 1,014.82
+     - 1,012.10 to 1,056.40
    * - ``scan_en``
      - west
      - Metal3
-     - 973.04
+     - 1,014.62
    * - ``s_axi_awprot[2:0]``, ``s_axi_arprot[2:0]``
      - west
      - Metal3
-     - 974.30 to 983.32
+     - 1,015.88 to 1,024.90
    * - ``beam_tdata[191:0]``
      - north
-     - Metal2 (103 bits), Metal4 (89 bits)
-     - 1.82 to 99.94
+     - Metal2 (114 bits), Metal4 (78 bits)
+     - 1.82 to 110.50
    * - ``beam_tready``, ``beam_tvalid``
      - north
      - Metal4
-     - 57.50, 99.74
+     - 49.82, 72.86
 
 Where a row lists single pins, each is given by its lower coordinate. Every
-ADC bus lies under the ``adc_data`` pins of its partition, one track
-(0.48 um) to the west, and ``clk`` is at the middle of the south edge. The
-west pins lie between the two logs' halos, 20 um clear of each
-(y = 264.34 to 1,017.08 um). The beam stream leaves on the north edge over
-the beam column west of ``u_log1`` and the log's west halo (x = 0 to
-99.84 um).
+ADC bus lies under the ``adc_data`` pins of its partition. The pins of
+``adc0_data`` and ``adc2_data`` are one track (0.48 um) west of their
+partition pins, and those of ``adc1_data`` and ``adc3_data`` are on the same
+x as theirs. ``clk`` is at the middle of the south edge. The west pins lie
+between the two logs' halos, 20 um clear of each (y = 264.34 to
+1,058.66 um). The beam stream leaves on the north edge over the beam column
+west of ``u_log1`` and the log's west halo (x = 0 to 110.40 um).
 
 The list is printed by ``flow/common/pin_report.tcl``, together with the
 TopMetal2 shapes, the placement blockages and the macros::
@@ -192,15 +194,15 @@ The block uses every metal of the kit. Signals route on Metal2 to TopMetal1
 in the top and in the partitions, and both levels are filled on every layer.
 TopMetal2 carries the block's supply and fill only:
 
-- the supply bus over the partitions' north ends, VSS at y = 1,208.52 to
-  1,227.52 um and VDD at 1,233.52 to 1,252.52 um, across the whole die
+- the supply bus over the partitions' north ends, VSS at y = 1,250.10 to
+  1,269.10 um and VDD at 1,275.10 to 1,294.10 um, across the whole die
   apart from the cuts at the taps
 - two lines of at most 3.56 um in the north strip, VSS below VDD, between
-  y = 1,266.24 and 1,275.86 um
+  y = 1,307.82 and 1,319.00 um
 - the ten supply taps, stubs from the bus to the north edge (section
   "Supply")
 - two lines of about 4.8 um in the south strip, VSS at y = 3.62 to 8.38 um
-  and VDD at 11.62 to 16.38 um, from about x = 909 um to 6,489 um (final
+  and VDD at 11.62 to 16.38 um, from about x = 919 um to 6,728 um (final
   database)
 - fill in the top region, channels and strips, 3.0 um clear of every
   partition outline, and in each partition 3.0 um clear of the bus and of
@@ -229,10 +231,10 @@ The chip supplies the block at ten taps on TopMetal2, five for each net
 (``flow/ptc_top/2_3_pdn.tcl``, section TAPS). TopMetal2 is the kit's top
 metal, so each tap is a stub of its own net that runs from its bus line
 north to the die edge. The tap's pin is the stub's northern 10 um, at
-y = 1,271.42 to 1,281.42 um. The VDD stubs are 20 um wide and start at the
-VDD bus (y = 1,233.52 um), one over the middle of the top region and one
+y = 1,313.00 to 1,323.00 um. The VDD stubs are 20 um wide and start at the
+VDD bus (y = 1,275.10 um), one over the middle of the top region and one
 over the middle of each partition. The VSS stubs are also 20 um wide and
-start at the VSS bus (y = 1,208.52 um), one over the middle of each channel
+start at the VSS bus (y = 1,250.10 um), one over the middle of each channel
 and one over the east strip, flush with the east edge. Where a stub crosses a TopMetal2 line of
 the other net, that line is cut 5 um clear on each side. The VSS stubs
 therefore cut the VDD bus into five pieces, one over the top region and one
@@ -245,20 +247,20 @@ over each partition, and each piece keeps the VDD tap above it.
      - VDD x (um)
      - VSS x (um)
    * - 1
-     - 442.16 to 462.16
-     - 904.16 to 924.16
+     - 447.44 to 467.44
+     - 914.72 to 934.72
    * - 2
-     - 1,600.64 to 1,620.64
-     - 2,297.12 to 2,317.12
+     - 1,639.76 to 1,659.76
+     - 2,364.80 to 2,384.80
    * - 3
-     - 2,993.60 to 3,013.60
-     - 3,690.08 to 3,710.08
+     - 3,089.84 to 3,109.84
+     - 3,814.88 to 3,834.88
    * - 4
-     - 4,386.56 to 4,406.56
-     - 5,083.04 to 5,103.04
+     - 4,539.92 to 4,559.92
+     - 5,264.96 to 5,284.96
    * - 5
-     - 5,779.52 to 5,799.52
-     - 6,475.84 to 6,495.84
+     - 5,990.00 to 6,010.00
+     - 6,714.88 to 6,734.88
 
 The chip's grid must join every one of the ten taps on TopMetal2 from the
 north edge, each with its own net and with a connection as wide as the tap.
@@ -266,10 +268,10 @@ Sign-off computes the block's drop with each tap an ideal source, and a tap
 left out moves current to its neighbours and raises the drop.
 
 At the workload (``test=workload``, typical corner, 1.2 V) the block draws
-149.55 mA a rail, the four partitions at their own run's power
+150.92 mA a rail, the four partitions at their own run's power
 included. Each tap's current below is the sum over the grid's resistors
 that leave the tap's shape in sign-off's static IR solution of
-``top-signoff-8`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
+``top-signoff-9`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
 five taps of a rail add up to its current (``make check-top-taps``). Taps
 are numbered from the west, as in the table above.
 
@@ -280,25 +282,25 @@ are numbered from the west, as in the table above.
      - VDD (mA)
      - VSS (mA)
    * - 1
-     - 30.31
-     - 45.90
+     - 30.58
+     - 46.26
    * - 2
-     - 29.87
-     - 29.98
+     - 30.17
+     - 30.25
    * - 3
-     - 29.78
-     - 29.85
+     - 30.08
+     - 30.12
    * - 4
-     - 29.78
-     - 29.78
+     - 30.00
+     - 30.03
    * - 5
-     - 29.80
-     - 14.04
+     - 30.06
+     - 14.25
 
 The first VSS tap, between the region and ``u_chan0``, carries the region's
 current and half of ``u_chan0``'s, and the last one, at the east edge, only
-half of ``u_chan3``'s. A tap carries at most 45.9 mA at the workload and
-57.4 mA at 1.25 times it.
+half of ``u_chan3``'s. A tap carries at most 46.3 mA at the workload and
+57.8 mA at 1.25 times it.
 
 The specification shares the IR-drop limit between the levels. Each level is
 allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
@@ -313,15 +315,15 @@ allowed 0.8% at the workload, and the sum must stay under 2.0% per rail at
      - sum at 1.25 x
      - left of 2.0%
    * - VDD
-     - 0.378%
-     - 0.491%
-     - 1.09%
-     - 0.91 points
+     - 0.405%
+     - 0.652%
+     - 1.32%
+     - 0.68 points
    * - VSS
-     - 0.358%
-     - 0.660%
-     - 1.27%
-     - 0.73 points
+     - 0.364%
+     - 0.777%
+     - 1.43%
+     - 0.57 points
 
 The partition's figure starts at its TopMetal1 supply pins and the top's at
 the taps. The chip's drop up to the taps comes on top of both.
@@ -340,8 +342,8 @@ path carries for jitter.
 The worst paths between the clocks show what a phase error would take. The
 project's clock check times them on sign-off's layout and parasitics with
 the functional constraints and propagated clocks, and prints the worst path
-from each clock to the other. The figures below are those of
-``signoff-clean-3`` (``top-signoff-5``):
+from each clock to the other. The figures below come from that check on the
+final database with the parasitics of ``top-signoff-9``:
 
 .. list-table::
    :header-rows: 1
@@ -350,23 +352,23 @@ from each clock to the other. The figures below are those of
      - setup, slow
      - hold, fast
    * - ``aclk`` to ``clk``
-     - +1.626 ns
-     - +0.209 ns
+     - +1.707 ns
+     - +0.213 ns
    * - ``clk`` to ``aclk``
-     - +3.757 ns
-     - +0.410 ns
+     - +3.896 ns
+     - +0.393 ns
 
 An ``aclk`` edge late against ``clk`` uses up the hold slack from ``clk`` to
 ``aclk`` (``u_bridge.resp_toggle_q$_DFFE_PN0P_/Q`` to
-``u_bridge.resp_seen_q$_DFF_PN0_/D``), so 0.410 ns is the most that the
-layout of ``signoff-clean-3`` can absorb. An early edge uses up the
-0.209 ns of the other direction.
+``u_bridge.resp_seen_q$_DFF_PN0_/D``), so 0.393 ns is the most that the
+layout can absorb. An early edge uses up the 0.213 ns of the other
+direction.
 
 The shift constraints run both clocks at 25 MHz (40 ns) with rising edges
 aligned, so the chip's ``aclk`` must follow the shift clock during shift.
 
 Insertion delay from the pin to the port registers' mean (sign-off's clock
-arrival, ``top-signoff-5`` of ``signoff-clean-3``):
+arrival, ``top-signoff-9``):
 
 .. list-table::
    :header-rows: 1
@@ -376,16 +378,16 @@ arrival, ``top-signoff-5`` of ``signoff-clean-3``):
      - typical
      - fast
    * - ``clk``
-     - 3.599 ns
-     - 2.302 ns
-     - 1.609 ns
+     - 3.702 ns
+     - 2.367 ns
+     - 1.653 ns
    * - ``aclk``
-     - 3.638 ns
-     - 2.256 ns
-     - 1.528 ns
+     - 3.706 ns
+     - 2.300 ns
+     - 1.561 ns
 
-The port registers of both clocks lie within 0.091 ns of their mean
-at the slow corner (sign-off's ``clocks``, ``top-signoff-5``).
+The port registers of both clocks lie within 0.102 ns of their mean
+at the slow corner (sign-off's ``clocks``, ``top-signoff-9``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -457,7 +459,7 @@ so the insertion delay above is not part of it. Inputs are driven by an
 reset synchronisers is bounded to 8.5 ns with the clock latency left out, and
 removal is not checked on the pin, since the synchronisers resample the
 release. In ``shift`` the tester holds it released. The worst output setup at
-sign-off is +2.855 ns (``beam_tdata[108]``, slow).
+sign-off is +3.434 ns (``beam_tdata[130]``, slow).
 
 Reset
 -----
@@ -539,9 +541,8 @@ after reset. The gate is not clocked, so the first bit of an unload appears
 as soon as ``scan_en`` rises.
 
 The block has 21,422 scan flops in all (3,774 ``clk`` and 100 ``aclk`` flops
-in the top, 4,387 in each partition). The scan flush passes on the
-partition's final netlist, and passed on the top's in ``signoff-clean-3``
-(``tests/scan/flush.sh``).
+in the top, 4,387 in each partition). The scan flush passes on both
+levels' final netlists (``tests/scan/flush.sh``).
 
 In shift (``scan_en`` = 1) every SRAM is disabled (``A_MEN`` = 0) and every
 clock gate passes the clock. With ``test_mode`` = 1 every SRAM wrapper routes
@@ -579,9 +580,9 @@ Every mode carries derates of 0.95 (early) and 1.05 (late) on cells and
 nets, and a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold. At
 the top the partitions are timed by their own Liberty views, written from
 their final database one corner at a time. Flat timing over both levels'
-netlists and parasitics (``make flat-sta``) passed in both modes in
-``signoff-clean-3``, with a worst setup of +0.163 ns (``func``, slow) and
-hold of +0.068 ns (fast).
+netlists and parasitics (``make flat-sta``) passes in both modes, with a
+worst setup of +0.025 ns (``func``, slow, on a path across a partition
+edge) and hold of +0.074 ns (fast).
 
 These figures rest on estimates:
 
@@ -597,7 +598,7 @@ These figures rest on estimates:
   added, and the chip's grid and package are not included.
 - Power is that of the typical corner, with activity from a simulation
   without cell delays, so glitch power is left out. Each partition counts
-  with the 35.46 mW of its own workload run.
+  with the 35.74 mW of its own workload run.
 
 Antennas at the partition boundary
 ----------------------------------
@@ -614,7 +615,7 @@ built so that the abstract can:
   (``buffer_input_pins`` in ``flow/ptc_chan/route_common.tcl``).
 - After the clock tree and after every ECO round, the flow checks that each
   input reaches one buffer within 30 um of its pin (``check_input_pins``).
-  In this build the 148 inputs reach theirs within 29.6 um.
+  In this build the 148 inputs reach theirs within 23.3 um.
 - The abstract (``build/ptc_chan/views/ptc_chan.lef``, written with
   ``flow/common/lef_antenna.tcl``) carries ``ANTENNAPARTIALMETALAREA`` and
   ``ANTENNAPARTIALCUTAREA`` by layer on every signal pin,
@@ -633,9 +634,9 @@ GDS of each level, at the top with the partitions merged in
 (``flow/checks/antenna_deck.sh``).
 
 Sign-off's antenna check passes at both levels with no note about the
-partitions' inputs. The kit's deck as shipped marks nothing (0 polygons) on
-the partition's final GDS (``make check-chan-antenna``), and marked nothing
-on the top's in ``signoff-clean-3`` (``make check-top-antenna``).
+partitions' inputs. The kit's deck as shipped marked nothing
+(0 polygons) on the partition's final GDS (``make check-chan-antenna``),
+and nothing on the top's (``make check-top-antenna``).
 
 Fill and decap
 --------------
@@ -643,9 +644,7 @@ Fill and decap
 Both levels carry metal fill on Metal1 to TopMetal2 in their databases and
 Activ and GatPoly fill in their GDS. Every gap left after fill holds decap,
 and the kit's density deck finds no marker at either level. Sign-off's DRC
-of the partition fails on NW.b1 (64 markers where the first row above
-``u_fir_hist`` turns its NWell towards the SRAM), a well rule and not one of
-density.
+of the partition, density rules included, finds no marker.
 
 .. list-table::
    :header-rows: 1
@@ -654,20 +653,21 @@ density.
      - partition
      - top
    * - decap cells
-     - 47,018
-     - 32,418 (``signoff-clean-3``)
+     - 57,084
+     - 36,522
    * - gaps of 1.92 um or more with fill only
      - 0
-     - 0 (``signoff-clean-3``)
+     - 0
    * - density Metal1 to Metal5
-     - 44.3% to 50.2%
-     - 46.3% to 54.1%
+     - 44.7% to 49.8%
+     - 47.6% to 54.2%
    * - density TopMetal1, TopMetal2
-     - 40.8%, 45.5%
-     - 33.4%, 58.8%
+     - 40.5%, 45.4%
+     - 34.6%, 58.4%
 
-The decap figures come from the project's checks (``make check-chan-physical``,
-``make check-top-physical``) and the densities from the fill stage's log.
+The decap figures come from the project's decap check on each level's final
+database (``flow/checks/decap_gaps.tcl``, part of ``make check-chan-physical``
+and ``make check-top-physical``) and the densities from the fill stage's log.
 The partition's TopMetal2 fill keeps 3.0 um (TM2Fil.c) from the top's bus
 lines as the top builds them over its pins, and from everything north of
 them. The top keeps its own TopMetal2 fill 3.0 um (TM2Fil.b) from every
@@ -692,15 +692,16 @@ Cells are named ``spare_<k>_<cell>``.
      - farthest core point from a spare cell
    * - ``ptc_chan`` (each)
      - 90
-     - 3.01%
-     - 130.5 um
+     - 3.00%
+     - 143.3 um
    * - ``ptc_top``
-     - 129
-     - 6.46%
-     - 140.1 um (``signoff-clean-3``)
+     - 131
+     - 6.54%
+     - 137.6 um
 
 The shares come from the spare stage's log and the distances from the
-project's spare check (``make check-chan-physical``,
+project's spare check on each level's final database
+(``flow/checks/spare_coverage.tcl``, part of ``make check-chan-physical`` and
 ``make check-top-physical``).
 
 A metal-only change takes the nearest group. It cuts the inputs it needs

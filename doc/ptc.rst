@@ -1102,12 +1102,11 @@ partition to its targets on sign-off's parasitics: skew at most 0.25 ns at
 the slow and fast corners in both modes, and the latest register at most
 1.8 ns at the slow corner.
 
-In ``signoff-clean-3`` the clock balance round resized four buffers
-(``clkbuf_level2_17`` and ``clkbuf_level2_45`` from ``sg13g2_buf_8`` to
-``sg13g2_buf_2``, ``clkbuf_level3_19`` and ``clkbuf_level3_11`` from
-``sg13g2_buf_4`` to ``sg13g2_buf_8``) and routed 7 nets again. On
-sign-off's parasitics (``chan-signoff-6``) the project's clock check reads,
-over the 4,390 flop and SRAM clock pins:
+In ``signoff-clean-7`` the clock balance round resized 10 buffers in 13
+steps (two of them twice), from ``clkbuf_level5_4`` (``sg13g2_buf_16`` to
+``sg13g2_buf_8``, over 1,529 registers) down to single leaves, and routed
+15 nets again. On sign-off's parasitics (``chan-signoff-10``) the project's
+clock check reads, over the 4,390 flop and SRAM clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -1117,26 +1116,17 @@ over the 4,390 flop and SRAM clock pins:
      - mean (ns)
      - skew (ns)
    * - slow, late
-     - 1.390 to 1.599
-     - 1.510
-     - 0.209
+     - 1.568 to 1.790
+     - 1.676
+     - 0.222
    * - fast, early
-     - 0.517 to 0.644
-     - 0.592
-     - 0.127
+     - 0.602 to 0.706
+     - 0.647
+     - 0.104
 
-Sign-off's own ``clock_skew_ns`` figure is 0.377 ns at the slow corner. It
-also counts the 12 lockup latches, at the edge that opens them, and the
-latch at the end of chain 1 (``scan_chain1_lockup_end``), alone on its leaf
-near its ``scan_out`` pin, arrives at 1.146 ns; the other 11 arrive at
-1.309 to 1.382 ns. Over its 4,387 flops sign-off reads 1.323 to 1.523 ns,
-0.199 ns. The balance counts edge-triggered pins only, so it does not see
-the latches. The paths through the latches are timed in both modes by
-sign-off's ``slack``, which passes, and its clock check puts the earliest
-latch 0.291 ns from the mean in shift against its bound of 1.2 ns. The
-specification's skew target is met over the flop and SRAM clock pins and
-missed by sign-off's figure, which counts the latches; review row F2
-lists it.
+Sign-off's own ``clock_skew_ns`` figure, which also counts the 12 lockup
+latches at the edge that opens them, is 0.211 ns at the slow corner. The
+round put the latches at 1.547 to 1.689 ns at that edge.
 
 DFT
 ---

@@ -65,3 +65,6 @@ trunk-balance-tail,ptc_chan,e83864f,5_6_clock_balance (trial on signoff-clean-5'
 nwell-tables-clean-5,ptc_chan,e83864f,kit nwell table on signoff-clean-5's ptc_chan final.gds (deep and flat mode; copies with the kit SRAMs reduced to NWell and outline),,,,,0 NW.b1 in every copy,,sign-off's own copy of that GDS gives 322 NW.b1 items (64 counted); its SRAMs lack Activ Cont GatPoly and half their NWell; not adopted as a merged check
 signoff-clean-6,ptc_chan,e83864f,5_2_detail_route (make signoff from an empty build folder at 6125e8e; stopped in detailed route),,,,0 (global route),,,old outlines under the die-area windows; stopped to size both outlines into their windows; not used
 signoff-clean-7,ptc_chan,e83864f,final (make signoff from an empty build folder at d3912d0; stopped five times and run again from the stage that changed; chan-signoff-10),+0.150 (sign-off),0.000,+0.086,0,0 (drc),738922 (cell area),1430.40 x 1285.20 um (1838350 um2 in the window); SIGNOFF FAIL on record alone (core and die area moved with the outline); clock tree 1.568-1.790 ns and 0.222 ns at slow (project check passes); clock_skew_ns 0.211 ns
+signoff-clean-7,ptc_top,e83864f,final (same make signoff; top flow from the tree stage in the sixth invocation at c2443a4; top-signoff-9),+0.215 (sign-off),0.000,+0.074,8 at global route along the west pins (0 after the repair stage),0 (drc),542551 (cell area),6734.88 x 1323.00 um (8910246 um2 in the window); SIGNOFF FAIL on levels and record alone; merged DRC no marker in 608 rules; flat timing setup +0.025 ns; IR 0.65/0.78%
+signoff-clean-7-record,ptc_chan,e83864f,final (chan-signoff-11: signoff run --record on signoff-clean-7's databases),+0.150 (sign-off),0.000,+0.086,,0 (drc),738922 (cell area),SIGNOFF PASS 29 checks; record written
+signoff-clean-7-record,ptc_top,e83864f,final (top-signoff-10: signoff run --record on signoff-clean-7's databases with the partition's passing run),+0.215 (sign-off),0.000,+0.074,,0 (drc),542551 (cell area),SIGNOFF PASS 30 checks; record written; make handoff wrote and read back every view

@@ -42,6 +42,36 @@ clear that a die under its window leaves both sign-off runs OPEN and the
 hand-off refuses them. Its outlines were sized into their windows
 (``d3912d0``) and this build started afresh.
 
+``make signoff``
+---------------
+
+The lines of the sixth invocation (``build/signoff_run/times.txt``); it
+ended ``make signoff: FAIL`` at 22:14:
+
+.. code-block:: text
+
+   chan-flow                     1 s  PASS
+   chan-signoff               2300 s  FAIL
+   chan is not signed off
+   top-flow                   4571 s  PASS
+   chan-scan-flush              64 s  PASS
+   chan-xprop                    9 s  PASS
+   chan-physical               139 s  PASS
+   chan-tm2                      2 s  PASS
+   chan-antenna-deck          1308 s  PASS
+   top-signoff                2708 s  FAIL
+   top is not signed off
+   top-scan-flush              267 s  PASS
+   top-xprop                   140 s  PASS
+   flat-sta                    635 s  PASS
+   top-physical                203 s  PASS
+   top-tm2                       5 s  PASS
+   top-drc-merged             2312 s  PASS
+   top-antenna-deck           2596 s  PASS
+
+Both sign-off runs failed only on the figures that the outlines moved,
+and every project script passed.
+
 Changes
 -------
 
@@ -233,5 +263,46 @@ Top
 
 The top's flow passed (``top-flow`` 4,571 s in the sixth invocation). Its
 global route left 8 gcells along the west pins overflowing by one, and its
-repair stage's last route none. The top's sign-off and checks had not
-ended when this was written.
+repair stage's last route none:
+
+.. code-block:: text
+
+   Total           974781        222910           22.87%             2 /  1 /  8
+   overflowing gcells after global route: 0
+
+``top-signoff-9``, inside ``make signoff``, passed 29 checks and failed on
+``levels``, which reads the partition's failing run, and on ``record``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2703 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ptc_chan: build/signoff/ptc_chan/report.json says FAIL
+   FAIL  record       18 of 20 items passed, 0 s
+           fail core_area_um2: 8.8593e+06, recorded as 8.2746e+06 (within 1.65e+05)
+           fail die_area_um2: 8.9102e+06, recorded as 8.3239e+06 (within 1.66e+05)
+   SIGNOFF FAIL ptc_top (not signed off): 29 passed; failed: levels, record; not applicable: frozen, rebuilt, faults
+
+Setup +0.215 ns and hold +0.074 ns, power 181.13 mW at the workload with
+the partitions, IR drop 0.65% (VDD) and 0.78% (VSS), against 0.8% a level.
+The VSS figure rose from 0.660% with the longer die; the taps carry 30.0 to
+30.6 mA (VDD) and 14.3 to 46.3 mA (VSS) of 150.92 mA a rail. The top's
+physical checks pass: utilisation 54.01%, the clock groups within 0.104 ns
+and ``clk`` skew 0.234 ns at the slow corner.
+
+On the same databases, in the second clone, ``top-signoff-10``
+(``signoff run signoff/ptc_top.toml -j 4 --record --out
+build/signoff-record/ptc_top -D partition_run=build/signoff-record/ptc_chan``,
+so that ``levels`` reads ``chan-signoff-11``) wrote the record and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3504 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ptc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make handoff HANDOFF_SIGNOFF=build/signoff-record`` then wrote the chip
+integrator's views of both levels from these databases, following those two
+runs, and read each back (OpenSTA at three corners, LEF, GDS: the top
+6,735.36 x 1,323.00 um with its NWell overhang, the partition 1,430.40 x
+1,285.20 um). A fresh ``make signoff`` at the renewed record was not run.

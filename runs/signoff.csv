@@ -17,16 +17,16 @@ ptc_top,bench_cycles,28968
 ptc_top,bench_samples_per_cycle,1
 ptc_top,bench_steady_from_ns,109472
 ptc_top,bench_steady_to_ns,213560
-ptc_top,cell_area_um2,541812
-ptc_top,core_area_um2,8.27462e+06
-ptc_top,die_area_um2,8.32388e+06
+ptc_top,cell_area_um2,542551
+ptc_top,core_area_um2,8.85933e+06
+ptc_top,die_area_um2,8.91025e+06
 ptc_top,excepted_endpoints,8
 ptc_top,exceptions,7
-ptc_top,hold_slack_ns,0.067958
+ptc_top,hold_slack_ns,0.073694
 ptc_top,max_delays_ns,8.5
 ptc_top,period_ns,8.505
-ptc_top,power_mw,178.734
-ptc_top,setup_slack_ns,0.30421
+ptc_top,power_mw,181.127
+ptc_top,setup_slack_ns,0.214661
 ptc_top,synth_cells,22125
 ptc_top,timed_endpoints,17803
-ptc_top,wire_length_um,1.67647e+06
+ptc_top,wire_length_um,1.64494e+06
