@@ -43,7 +43,7 @@ hand-off refuses them. Its outlines were sized into their windows
 (``d3912d0``) and this build started afresh.
 
 ``make signoff``
----------------
+-----------------
 
 The lines of the sixth invocation (``build/signoff_run/times.txt``); it
 ended ``make signoff: FAIL`` at 22:14:
