@@ -244,6 +244,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 write_db $::env(BAD_DB)
 TCL
+# u_lo_cos 1 um south of where the floorplan put it for NW.b1 brings rows
+# within the rule of its NWell (0.86 um and 0.32 um on signoff-clean-7).
+make_db "$good" "$work/chan_well_space.odb" <<'TCL'
+read_db $::env(SOURCE_DB)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *u_lo_cos* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus PLACED
+  $inst setLocation [[$inst getBBox] xMin] [expr {[[$inst getBBox] yMin] - 1000}]
+  $inst setPlacementStatus FIRM
+}
+write_db $::env(BAD_DB)
+TCL
 expect pass floorplan_widths floorplan_top_good "" \
   CHECK_DB=$top_placed CHAN_LEF=$chan_lef
 expect pass floorplan_widths floorplan_chan_good "" \
@@ -252,10 +264,14 @@ expect fail floorplan_widths floorplan_top_channel_wide "channel u_chan0 to u_ch
   CHECK_DB=$work/top_channel_wide.odb CHAN_LEF=$chan_lef
 expect fail floorplan_widths floorplan_chan_sram_moved "overlap with their halos" \
   CHECK_DB=$work/chan_sram_moved.odb
+expect fail floorplan_widths floorplan_chan_well_space "u_lo_cos.*leaves .* um of PWell to its NWell" \
+  CHECK_DB=$work/chan_well_space.odb
 
 # CLOCK TREE
-# The routed partition at the slow corner, where its skew is 0.496 ns: a limit
-# of 0.6 ns passes, 0.4 ns fails. One flop without its clock fails as well.
+# The routed partition at the slow corner, where its skew is 0.289 ns
+# (signoff-clean-7, before the ECO rounds and the clock balance round): a limit
+# of 0.6 ns passes, 0.1 ns fails, and so does an insertion bound of 1.0 ns.
+# One flop without its clock fails as well.
 make_db "$chan_routed" "$work/clock_pin_open.odb" <<'TCL'
 read_db $::env(SOURCE_DB)
 foreach inst [[ord::get_db_block] getInsts] {
