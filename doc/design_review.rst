@@ -247,8 +247,8 @@ the same run on ``signoff/ptc_chan.toml``.
        2.35 to 2.67 ns of insertion and 0.327 ns of skew at the slow corner.
      - medium
      - The tree is built by levels, by query of the netlist, to the plan in
-       the specification's section "Partition clock tree": every flop and
-       SRAM clock pin seven cells below ``clk``, each clock gate driving one
+       the specification's section "Partition clock tree": every flop, lockup
+       latch and SRAM clock pin eight cells below ``clk``, each clock gate driving one
        buffer, each buffer sized for its own load, then balanced on a trial
        global route; after the ECO rounds a clock balance round resizes tree
        buffers on the routed, extracted tree (``runs/chan-trunk-trial.rst``).
@@ -497,23 +497,29 @@ the same run on ``signoff/ptc_chan.toml``.
        1.27 um)
    * - F18
      - The merged DRC of ``signoff-clean-5`` found no NW.b1 marker where
-       sign-off found 64. Sign-off's DRC reads the kit SRAMs without their
-       taps (in ``u_fir_hist``'s box its copy holds no Activ, Contact or
-       GatPoly and half of the kit's NWell), so it takes an SRAM's NWell as
-       a net apart from the rows'. The merged DRC reads the built GDS, in
-       which the SRAM ties its NWell to the supply that the grid joins to
-       the rows' VDD, and judges the same 1.27 um by NW.b (0.62 um, one
-       net). The merged check alone would pass a space that sign-off fails.
+       sign-off found 64. Sign-off's DRC reads its own copy of the layout,
+       which holds no Contact inside the kit SRAMs (in ``u_fir_hist``'s box
+       no Activ, Contact or GatPoly and half of the kit's NWell), so an
+       SRAM's NWell reaches no supply and is a net apart from the rows'. The
+       merged DRC reads the built GDS, in which the SRAM ties its NWell to
+       the supply that the grid joins to the rows' VDD, and judges the same
+       1.27 um by NW.b (0.62 um, one net). The merged check alone would pass
+       a space that sign-off fails.
      - medium
      - None in the merged check, which reads the layout as built. The
        floorplan holds sign-off's stricter reading at every SRAM edge at
        both levels (F17).
-     - the kit's ``nwell`` table on ``signoff-clean-5``'s partition GDS, in
-       deep and in flat mode; as F17
-     - no NW.b1 marker in either mode on the built GDS, against 322 report
-       items (64 counted) in sign-off's copy. In ``signoff-clean-7``
-       neither finds one (``chan-signoff-10``, ``make
-       check-top-drc-merged``)
+     - ``tests/flow/sram_nwell_taps.sh``: the kit's nwell table as sign-off
+       runs it, on a partition GDS as built and on a copy whose kit SRAM
+       cells lack their 149 Contact shapes; as F17
+     - on ``signoff-clean-5``'s partition GDS 0 NW.b1 markers as built and
+       64 in the partition's cell without the SRAMs' Contact, the 64 that
+       sign-off counted (``edge`` passes, ``clear`` fails); on
+       ``signoff-clean-7``'s 0 and 0 (``clear`` passes). Inside the kit's
+       cells the copy leaves the SRAMs' own NWell stripes floating too (44
+       and 7 markers), which sign-off does not count. In ``signoff-clean-7``
+       neither sign-off nor the merged DRC finds one (``chan-signoff-10``,
+       ``make check-top-drc-merged``)
    * - F19
      - In ``signoff-clean-5`` ``u_mixer/_13908_`` (``sg13g2_xor2_1``)
        drove a flop 374 um away at 2.80 ns of slew against 2.51 ns at the

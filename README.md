@@ -90,6 +90,15 @@ Closed:
   until the rows above and below it keep the rule, read from the kit
   (`flow/common/well_space.tcl`), and the floorplan-widths check fails a row
   within it (it fails `signoff-clean-5`'s partition at 1.27 um).
+- The two readings of the SRAMs' NWell: sign-off's copy of the layout holds
+  no Contact inside the kit SRAMs, so an SRAM's NWell reaches no supply and
+  NW.b1 (1.8 um, different nets) holds beside it; the merged DRC reads the
+  built GDS, where the SRAM ties its NWell to the supply, and holds NW.b
+  (0.62 um, one net). `tests/flow/sram_nwell_taps.sh` runs the kit's nwell
+  table on a partition GDS as built and on a copy without the SRAMs'
+  Contact: on `signoff-clean-5`'s partition 0 and 64 markers in the
+  partition's cell, sign-off's 64; on `signoff-clean-7`'s, 0 and 0. The
+  floorplan keeps the stricter space, so both readings pass.
 - Routed slew: each ECO round buffers every net over the Liberty limit less
   10% on the routed parasitics (`tests/flow/routed_slew.sh` fails
   `signoff-clean-5`'s last routed database on the net that sign-off failed).
@@ -112,8 +121,8 @@ Closed:
   (`tests/flow/handoff_fail.sh`), the supply taps' currents
   (`tests/flow/tap_currents_fail.sh`), utilisation against the die-area
   window at both ends, spare coverage, decap in gaps, floorplan widths and
-  the clock trees (`tests/flow/checks_fail.sh`), the SRAMs' NW.b1 space
-  (`signoff-clean-5`'s partition), routed slew (`tests/flow/routed_slew.sh`
+  the clock trees, the SRAMs' NW.b1 space among them
+  (`tests/flow/checks_fail.sh`, and `signoff-clean-5`'s partition), routed slew (`tests/flow/routed_slew.sh`
   on `signoff-clean-5`), the supply taps at the floorplan
   (`tests/flow/supply_taps_fail.sh`), scan flush
   (`tests/scan/break_chain.sh`), flat timing
@@ -127,12 +136,6 @@ Open, each with its reason:
 - Flat timing meets setup by 0.025 ns at the slow corner on a path across a partition edge, where each level alone reads +0.150 ns (partition) and +0.215 ns (top).
 - The partition's latest clock pin is 1.790 ns against the bound of 1.8 ns; the balance round's window ends at 1.78 ns and it found no size to bring the late end lower.
 - The top's global route leaves 8 gcells along the west pins overflowing by one; its repair stage's last route has none, and detailed routing ended clean.
-- Sign-off's DRC reads the kit SRAMs without their taps, so it takes an
-  SRAM's NWell as a net apart from the rows' and asks NW.b1 of them, while
-  the merged DRC, which reads the built GDS, finds the two NWells on one net
-  and asks NW.b (review row F18). The floorplan keeps the stricter space, so
-  both pass. A merged check that reads the SRAMs as sign-off does was tried
-  and found nothing, and why it differs from sign-off's copy is not settled.
 - The top's hold repair at global route keeps its extra uncertainty (0.20 ns
   at the partitions' and SRAMs' clock pins, 0.30 ns from `clk` to `aclk`),
   since the differences between the clock groups' estimates there are wrong
