@@ -1005,9 +1005,10 @@ drive 14 to 200. The 12 scan chains' lockup latches (``sg13g2_dllrq_1``)
 take the clock on their ``GATE_N`` pins. The tree stage
 (``flow/ptc_chan/4_1_cts.tcl`` with the procedures of
 ``flow/ptc_chan/clock_trunk.tcl``) builds the whole tree by query of the
-netlist and calls no tree builder. Every register and SRAM clock pin sits
-exactly seven cells below the ``clk`` pin: the pin buffer, then levels 5 to
-0. The cells of each level as built (``signoff-clean-3``):
+netlist and calls no tree builder. Every register, lockup latch and SRAM
+clock pin sits exactly eight cells below the ``clk`` pin: the pin buffer,
+then levels 6 to 0, where a clock gate takes the place of one level. The
+cells of each level as built (``signoff-clean-8``):
 
 .. list-table::
    :header-rows: 1
@@ -1018,26 +1019,30 @@ exactly seven cells below the ``clk`` pin: the pin buffer, then levels 5 to
    * - pin buffer
      - 1 ``sg13g2_buf_16``
      - at the ``clk`` pin on the south edge; drives the root alone
-   * - 5 (root)
+   * - 6 (root)
      - 1 ``sg13g2_buf_16``
-     - at the centre of its loads: the level-4 buffers and the five FIR stage
-       gates
+     - at the centre of its loads: the four level-5 buffers
+   * - 5
+     - 4: 1 ``buf_16``, 1 ``buf_8``, 2 ``buf_4``
+     - level-4 buffers and the five FIR stage gates
    * - 4
-     - 3 ``sg13g2_buf_16``
-     - level-3 buffers and the gates of more than 64 flops
+     - 7: 4 ``buf_16``, 1 ``buf_8``, 2 ``buf_4``
+     - level-3 buffers and the two gates of more than 64 flops
    * - 3
-     - 24: 10 ``buf_16``, 8 ``buf_8``, 3 ``buf_4``, 1 ``buf_2``, 2 ``buf_1``
-     - at most 8 loads: level-2 buffers and gates of 14 to 64 flops
+     - 29: 8 ``buf_16``, 11 ``buf_8``, 3 ``buf_4``, 1 ``buf_2``, 6 ``buf_1``
+     - at most 8 loads: level-2 buffers and the 30 gates of 14 to 64 flops
    * - 2
-     - 69: 7 ``buf_16``, 33 ``buf_8``, 17 ``buf_4``, 12 ``buf_2``
+     - 68: 13 ``buf_16``, 19 ``buf_8``, 18 ``buf_4``, 11 ``buf_2``,
+       7 ``buf_1``
      - at most 8 loads within 700 um (box width plus height): level-1
        buffers and the 193 FIR lane gates
    * - 1
-     - 130: 25 ``buf_16``, 46 ``buf_8``, 43 ``buf_4``, 7 ``buf_2``, 9 ``buf_1``
+     - 132: 39 ``buf_16``, 36 ``buf_8``, 42 ``buf_4``, 8 ``buf_2``,
+       7 ``buf_1``
      - at most 8 leaves within 400 um
    * - 0 (leaves)
-     - 814: 36 ``buf_16``, 264 ``buf_8``, 294 ``buf_4``, 134 ``buf_2``,
-       86 ``buf_1``
+     - 804: 41 ``buf_16``, 322 ``buf_8``, 284 ``buf_4``, 87 ``buf_2``,
+       70 ``buf_1``
      - at most 8 flops, SRAM clock pins or lockup latches within 200 um, at
        their centroid
    * - clock gates
@@ -1045,7 +1050,7 @@ exactly seven cells below the ``clk`` pin: the pin buffer, then levels 5 to
      - beside the top buffer of its own branch, which it alone drives; the
        gate takes the place of one buffer level
 
-The tree's cells take 19,327 um2, against 89,082 um2 for the tree builder's
+The tree's buffers take 20,817 um2 (``signoff-clean-8``), against 89,082 um2 for the tree builder's
 ``sg13g2_buf_16`` throughout (``chan-route-5``) and 42,958 um2 for the
 previous build's tree (``signoff-clean-2``).
 
@@ -1053,7 +1058,7 @@ At each level the loads are cut into groups of at most 8 along the longer
 side of their box, at the widest gap. Below a gate, the branch takes as many
 levels as its flop count needs (a lane gate's buffer is its leaf), so the
 gate hangs on the level above. The five FIR stage gates, whose flops spread
-over more than 900 um, take one more level and hang on the root, since their
+over more than 900 um, take one more level and hang on level 5, since their
 long nets otherwise make their flops the latest of the tree. A gate never
 drives a flop: on eight flops ``sg13g2_slgcp_1`` gives them 0.35 ns of slew
 at the typical corner, against the 150 ps that sign-off allows.
@@ -1063,7 +1068,7 @@ Each buffer first takes the size, from ``sg13g2_buf_1`` to
 nearest 0.20 ns at the slow corner, from the cell tables, with slew held to
 0.30 ns above the leaves and 0.20 ns at them. The balance passes below
 choose a leaf's size from ``sg13g2_buf_1`` to ``sg13g2_buf_8`` only, since a
-large leaf loads its parent; 36 leaves keep the ``sg13g2_buf_16`` of the
+large leaf loads its parent; 41 leaves keep the ``sg13g2_buf_16`` of the
 first sizing. Placement
 estimates give every clock wire 2.5 ohm/um, while the routed tree's upper
 nets lie on Metal4 and Metal5 with about a third of that, so the stage then
