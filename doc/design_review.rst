@@ -9,14 +9,11 @@ column gives the design as built.
 
 The last column gives the latest result of the test or run that covers the
 finding. Unless a row names another run, the results are those of the build
-``signoff-clean-7``, ``make signoff`` of RTL ``e83864f`` with the flow of
-``c2443a4``: its sign-off runs ``chan-signoff-10`` (partition) and
-``top-signoff-9`` (top) and the project's checks on its final databases.
-Their bench runs pass on the RTL and on the final netlist. Both runs fail on
-``record`` alone, and the top's also on ``levels``, which reads the
-partition's run, because the new outlines moved the recorded core and die
-areas. The same runs with ``--record`` on the same databases
-(``chan-signoff-11``, ``top-signoff-10``) renew the record. ``function_chan``
+``signoff-clean-8``, ``make signoff`` of RTL ``e83864f`` at ``3592ce9``: its
+sign-off runs ``chan-signoff-12`` (partition) and ``top-signoff-11`` (top),
+both SIGNOFF PASS with ``record`` included, and the project's checks on its
+final databases, which equal those of ``signoff-clean-7`` byte for byte.
+Their bench runs pass on the RTL and on the final netlist. ``function_chan``
 and ``function_top`` are on ``e83864f``, and ``function_top`` is ``signoff
 run signoff/ptc_top.toml --only lock,design,bench,coverage,mutants``. Where
 this build did not repeat a test (release runs, trial runs), the row keeps
@@ -59,7 +56,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``beam_tvalid`` and ``beam_tdata`` are registers. A frame dropped at a
        full buffer is counted in ``FRAME_DROPS``.
      - ``ptc_top_tb`` ``test=stream``
-     - pass in ``top-signoff-9``. ``FRAME_DROPS`` equals the frames not
+     - pass in ``top-signoff-11``. ``FRAME_DROPS`` equals the frames not
        received.
    * - R2
      - A posted table write is overtaken by ``CONTROL.RUN`` on the north
@@ -69,7 +66,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``ptc_bridge`` holds ``s_axi_bvalid`` until it arrives, and
        ``ptc_chan_regs`` alone decides a refusal.
      - ``ptc_top_tb`` and ``ptc_chan_tb`` ``test=config``
-     - pass in ``top-signoff-9`` and ``chan-signoff-10``
+     - pass in ``top-signoff-11`` and ``chan-signoff-12``
    * - R3
      - A forwarded read reply splits a two-beat pilot message, and the top
        pairs the wrong beats.
@@ -78,7 +75,7 @@ the same run on ``signoff/ptc_chan.toml``.
        (``ptc_pkg``). ``ptc_pilot_collect`` assembles each channel's pair in
        a register of its own, matched by ``seq``.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=links``
-     - pass in ``chan-signoff-10`` and ``top-signoff-9``
+     - pass in ``chan-signoff-12`` and ``top-signoff-11``
    * - R4
      - At L = 128, 144-cycle rounds fall behind the dumps and the latency
        grows past 190 cycles.
@@ -87,7 +84,7 @@ the same run on ``signoff/ptc_chan.toml``.
        cycles, and each partition has one link register in each direction.
        The plan's worst case was 169 cycles.
      - ``ptc_top_tb`` ``test=workload`` and ``test=latency``
-     - pass in ``top-signoff-9``, with ``FIGURE correction_latency_cycles``
+     - pass in ``top-signoff-11``, with ``FIGURE correction_latency_cycles``
        148 at ``test=workload`` (L = 16) and 108 to 148 over the runs,
        against 190
    * - R5
@@ -97,7 +94,7 @@ the same run on ``signoff/ptc_chan.toml``.
        and the drift log at 0xA000. The map is in the interface
        specification.
      - ``ptc_top_tb`` ``test=config``
-     - pass in ``top-signoff-9``
+     - pass in ``top-signoff-11``
    * - R6
      - A zero averager state or a switched-off pilot makes C wrap or the
        reciprocal undefined.
@@ -106,7 +103,7 @@ the same run on ``signoff/ptc_chan.toml``.
        saturates C to Q2.16, and keeps the channel's C when D is below
        ``THRESHOLD`` or 0, counting the event.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=pilots``
-     - pass in ``chan-signoff-10`` and ``top-signoff-9``
+     - pass in ``chan-signoff-12`` and ``top-signoff-11``
    * - R7
      - ``ctl_sync`` mid-period leaves partial sums, stale history and
        channels out of step.
@@ -116,7 +113,7 @@ the same run on ``signoff/ptc_chan.toml``.
        drops the open period without a dump, loads the averager and empties
        the history.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``
-     - pass in ``chan-signoff-10`` and ``top-signoff-9``
+     - pass in ``chan-signoff-12`` and ``top-signoff-11``
    * - R8
      - Edge SRAMs leave outline points over 150 um from a spare group.
      - medium
@@ -139,9 +136,9 @@ the same run on ``signoff/ptc_chan.toml``.
        workload.
      - ``signoff`` ``ir`` at both levels
      - pass. Partition 0.40% (VDD) and 0.36% (VSS) at the workload
-       (``chan-signoff-10``). Top 0.65% (VDD) and 0.78% (VSS), and 1.32% and
+       (``chan-signoff-12``). Top 0.65% (VDD) and 0.78% (VSS), and 1.32% and
        1.43% at 1.25 x with the partition's, against 2.0%
-       (``top-signoff-9``).
+       (``top-signoff-11``).
    * - R10
      - The widths of SRAM, halo and east column exceed the partition and the
        top region.
@@ -167,7 +164,7 @@ the same run on ``signoff/ptc_chan.toml``.
        restarts.
      - ``ptc_chan_tb`` and ``ptc_top_tb`` ``test=restart``, model test
        ``test_pilot_phases_same_after_every_restart``
-     - pass in ``chan-signoff-10`` and ``top-signoff-9``, and the model test
+     - pass in ``chan-signoff-12`` and ``top-signoff-11``, and the model test
        at commit ``19b4d8c``
    * - S2
      - A 128-bit log record read as four words can be overwritten between
@@ -176,7 +173,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - In ``ptc_log`` a read of word 0 copies words 1 to 3 of the record
        into a holding register, and reads of words 1 to 3 return them.
      - ``ptc_top_tb`` ``test=log``
-     - pass in ``top-signoff-9``
+     - pass in ``top-signoff-11``
    * - M1
      - Mutant 22 of ``ptc_chan`` (``rtl/ptc_fir.sv`` line 285) moves the
        lower limit of the FIR output from -2^23 to -2^22, and no run
@@ -190,7 +187,7 @@ the same run on ``signoff/ptc_chan.toml``.
        The mutant shows only for y <= -2^22 - 1. ``test=saturate`` drives
        y to -2^22.
      - ``ptc_chan_tb`` ``test=saturate``, mutants of ``function_chan``
-     - survivor 22 in the mutants of ``chan-signoff-10``, as expected
+     - survivor 22 in the mutants of ``chan-signoff-12``, as expected
    * - M2
      - Mutant 27 of ``ptc_top`` (``rtl/ptc_link_up.sv`` line 81) counts a
        pilot pair that finds the queue full as 3 dropped beats instead of
@@ -205,7 +202,7 @@ the same run on ``signoff/ptc_chan.toml``.
        places. ``ptc_chan_tb`` ``test=overflow``, outside the
        specification's limits, catches the mutant.
      - ``ptc_chan_tb`` ``test=overflow``, mutants of ``function_top``
-     - survivor 27 in the mutants of ``top-signoff-9``, as expected. A copy
+     - survivor 27 in the mutants of ``top-signoff-11``, as expected. A copy
        of the RTL with the mutant fails ``ptc_chan_tb`` ``test=overflow``.
    * - M3
      - Mutant 109 of ``ptc_top`` (``rtl/ptc_link_up.sv`` line 124) writes
@@ -218,7 +215,7 @@ the same run on ``signoff/ptc_chan.toml``.
        that the queue fills with both pointers on entry 3, and catches the
        mutant.
      - ``ptc_chan_tb`` ``test=overflow``, mutants of ``function_top``
-     - survivor 109 in the mutants of ``top-signoff-9``, as expected. A
+     - survivor 109 in the mutants of ``top-signoff-11``, as expected. A
        copy of the RTL with the mutant fails ``ptc_chan_tb``
        ``test=overflow``.
    * - F1
@@ -237,10 +234,10 @@ the same run on ``signoff/ptc_chan.toml``.
        ``make check-top-antenna`` (the kit's deck as shipped);
        ``check_input_pins`` in the partition's stages
      - partition: sign-off ``antenna`` and the kit's deck pass
-       (``chan-signoff-10``, ``make check-chan-antenna``: 0 polygons), 148
+       (``chan-signoff-12``, ``make check-chan-antenna``: 0 polygons), 148
        inputs each on one buffer within 23.3 um of its pin.
        Top: sign-off ``antenna`` passes with no note on the partitions'
-       inputs (``top-signoff-9``). The kit's deck on the merged GDS marks
+       inputs (``top-signoff-11``). The kit's deck on the merged GDS marks
        nothing (0 polygons, ``make check-top-antenna``).
    * - F2
      - The partition's tree is 1,904 ``sg13g2_buf_16`` (89,082 um2), with
@@ -258,11 +255,11 @@ the same run on ``signoff/ptc_chan.toml``.
        the project's clock check reads 1.568 to 1.790 ns and 0.222 ns of skew
        at the slow corner, and 0.602 to 0.706 ns and 0.104 ns at the fast
        one, in both modes. Sign-off's ``clock_skew_ns`` reads 0.211 ns with
-       the 12 lockup latches (``chan-signoff-10``). The clock balance round
+       the 12 lockup latches (``chan-signoff-12``). The clock balance round
        resized 10 buffers (review row F20). Tree cells 20,817 um2 against
        89,082 (23%, stage ``5_6_clock_balance``). Clock network power at the
        workload 6.47 mW against 18.65 mW for the first tree, the partition
-       35.74 against 48.2 mW (``chan-signoff-10``).
+       35.74 against 48.2 mW (``chan-signoff-12``).
    * - F3
      - The top's tree was balanced on placement estimates that put ``clk``'s
        tree 0.6 ns longer than extraction did, so the partitions' registers
@@ -277,7 +274,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-top-physical`` (clock tree, slow)
      - pass in ``signoff-clean-3``: the group means within 0.081 ns at the
        slow corner on sign-off's parasitics (``make check-top-physical``).
-       In ``signoff-clean-7`` they lie within 0.104 ns on sign-off's
+       In ``signoff-clean-8`` they lie within 0.104 ns on sign-off's
        parasitics (``u_chan1`` 3.909, ``aclk`` 3.891, ``clk`` 3.886,
        ``u_chan0`` 3.850, ``u_chan2`` 3.839, ``u_chan3`` 3.805 ns; the
        clock check of ``make check-top-physical``). The extra hold
@@ -322,10 +319,10 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make signoff`` (``flow/signoff.sh``) and the four-state check
        (``tests/xprop/xprop.sh``, seen to fail on an unreset flop).
      - ``make check-chan-xprop``, ``make check-top-xprop``
-     - ``make signoff`` of ``signoff-clean-7`` fails on ``record`` at both
-       levels (``chan-signoff-10``, ``top-signoff-9``) and on ``levels`` at
-       the top, which reads the partition's failing run; every other check
-       of both runs and every project script passes. The last whole pass is
+     - ``make signoff`` of ``signoff-clean-8`` passes in one invocation
+       from an empty build folder: both sign-off runs say SIGNOFF PASS
+       (``chan-signoff-12``, ``top-signoff-11``) and every project script
+       passes, the merged DRC among them. The pass before it is
        ``signoff-clean-4`` at ``3c917af`` (``chan-signoff-8``,
        ``top-signoff-7``). The four-state check passes on both levels' final
        netlists (14 and 31 control outputs known after reset). It fails on a
@@ -340,8 +337,8 @@ the same run on ``signoff/ptc_chan.toml``.
        random start states on every run but the workload.
      - ``function_chan``, ``function_top``
      - pass: 12 runs at the partition, 12 at the top, lines and branches
-       100 / 100% (``chan-signoff-10``). The top's coverage passes
-       (``top-signoff-9``).
+       100 / 100% (``chan-signoff-12``). The top's coverage passes
+       (``top-signoff-11``).
    * - F8
      - Run records and the README did not say which run decided what, and
        utilisation was checked against a band instead of the locked goal.
@@ -368,7 +365,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``top-route-19``, ``top-route-20``, sign-off ``antenna``
      - antenna nets at global route 56, none after the repair there; after
        detailed routing 7, and none after one round; sign-off ``antenna``
-       passes (``top-signoff-9``). The beam stream's inputs had set the
+       passes (``top-signoff-11``). The beam stream's inputs had set the
        count in ``top-route-19`` and ``top-route-20``.
    * - F10
      - The top region draws its current over up to 1,000 um of TopMetal1
@@ -377,9 +374,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - high
      - A second set of TopMetal1 pairs over the region and 20 um VSS stubs
        (``flow/ptc_top/2_3_pdn.tcl``).
-     - sign-off ``ir`` (``top20_check``, ``top-signoff-9``)
+     - sign-off ``ir`` (``top20_check``, ``top-signoff-11``)
      - pass: 0.660% (VSS) and 0.491% (VDD) at the workload with the
-       partitions' power (``top-signoff-9``), against 1.03% and 0.86% on the
+       partitions' power (``top-signoff-11``), against 1.03% and 0.86% on the
        earlier grid without it (``top20_check``)
    * - F11
      - On the routed top, the flops behind ``u_beam``'s slot 2 gate came
@@ -391,9 +388,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-top-physical`` (clock tree)
      - pass in ``signoff-clean-3``: ``clk`` skew 0.263 ns at the slow
        corner and 0.097 ns at the fast one (``make check-top-physical``).
-       In ``signoff-clean-7`` 0.234 ns and 0.084 ns on sign-off's
+       In ``signoff-clean-8`` 0.234 ns and 0.084 ns on sign-off's
        parasitics (``make check-top-physical``), and sign-off's ``clocks``
-       pass (``top-signoff-9``).
+       pass (``top-signoff-11``).
    * - F12
      - With ``ctl_run`` = 1 and L = 18, ``ctl_sync`` sampled at edge 1632
        (restart sample n = 1643) and again at 1642 (n - 1) gave a second
@@ -405,7 +402,7 @@ the same run on ``signoff/ptc_chan.toml``.
        sampled at n or later asks for the next restart.
      - ``ptc_chan_tb`` ``test=merge`` (second request at n - 3, n - 2, n - 1
        and n)
-     - pass in ``chan-signoff-10`` (bench and the final netlist's
+     - pass in ``chan-signoff-12`` (bench and the final netlist's
        gatesim) and in ``function_chan``. On the RTL of ``0407d17`` the
        n - 1 case fails: its seq 0 pilot beats never leave
    * - F13
@@ -426,9 +423,9 @@ the same run on ``signoff/ptc_chan.toml``.
        channel's ``CORR_LAT_MAX`` held to 190), ``ptc_chan_tb``
        ``test=lat_clear`` and ``test=period``
      - pass: at the top every channel reads 0 to 190 after the
-       restart (``top-signoff-9`` bench, ``function_top``), and
+       restart (``top-signoff-11`` bench, ``function_top``), and
        ``test=lat_clear`` reads 0 from the beat at n - 2 on
-       (``chan-signoff-10``). On the RTL of ``0407d17`` the top reads 4,076
+       (``chan-signoff-12``). On the RTL of ``0407d17`` the top reads 4,076
        to 4,120 cycles and ``test=lat_clear`` 69 at n - 2 to n + 2
    * - F14
      - The partition's TopMetal2 fill stopped 55 um short of its north edge,
@@ -447,7 +444,7 @@ the same run on ``signoff/ptc_chan.toml``.
        layer of the layout at ``0407d17`` (``tests/flow/tm2_layer.sh``)
      - TopMetal2 layer of ``signoff-clean-5``: no TM2Fil.c marker,
        against 436 for ``0407d17``. The merged GDS of
-       ``signoff-clean-5`` and of ``signoff-clean-7``: no marker in 608
+       ``signoff-clean-5`` and of ``signoff-clean-8``: no marker in 608
        rules (``make
        check-top-drc-merged``)
    * - F15
@@ -473,7 +470,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-top-drc-merged``, ``tests/flow/merged_drc_fail.sh``
      - the check fails the demonstration's GDS on TM2Fil.c and
        TM2Fil.b and passes it at 3.0 um (``tests/flow/merged_drc_fail.sh``).
-       On the merged GDS of ``signoff-clean-7``: no marker in 608 rules
+       On the merged GDS of ``signoff-clean-8``: no marker in 608 rules
        between or within the levels, and 4,608 off-grid Metal1 pin markers
        inside the kit's SRAM layouts, listed apart
    * - F17
@@ -490,7 +487,7 @@ the same run on ``signoff/ptc_chan.toml``.
        floorplan-widths check fails any row within the rule.
      - sign-off ``drc`` at both levels, ``make check-chan-physical`` and
        ``make check-top-physical`` (floorplan widths)
-     - no NW.b1 marker in ``chan-signoff-10``'s ``drc``. The floorplan moved
+     - no NW.b1 marker in ``chan-signoff-12``'s ``drc``. The floorplan moved
        ``u_lo_cos`` 1.39 um north, and ``make check-chan-physical`` passes
        (floorplan widths, 0 rows within the rule at each SRAM). On
        ``signoff-clean-5``'s partition the check fails (``ROW_325`` at
@@ -515,10 +512,11 @@ the same run on ``signoff/ptc_chan.toml``.
      - on ``signoff-clean-5``'s partition GDS 0 NW.b1 markers as built and
        64 in the partition's cell without the SRAMs' Contact, the 64 that
        sign-off counted (``edge`` passes, ``clear`` fails); on
-       ``signoff-clean-7``'s 0 and 0 (``clear`` passes). Inside the kit's
+       ``signoff-clean-7``'s, equal to ``signoff-clean-8``'s, 0 and 0 (``clear``
+       passes). Inside the kit's
        cells the copy leaves the SRAMs' own NWell stripes floating too (44
-       and 7 markers), which sign-off does not count. In ``signoff-clean-7``
-       neither sign-off nor the merged DRC finds one (``chan-signoff-10``,
+       and 7 markers), which sign-off does not count. In ``signoff-clean-8``
+       neither sign-off nor the merged DRC finds one (``chan-signoff-12``,
        ``make check-top-drc-merged``)
    * - F19
      - In ``signoff-clean-5`` ``u_mixer/_13908_`` (``sg13g2_xor2_1``)
@@ -531,9 +529,9 @@ the same run on ``signoff/ptc_chan.toml``.
        passes the Liberty limit less 10% with an ``sg13g2_buf_8`` beside its
        driver (``eco_repair_routed_slew`` in ``flow/common/eco.tcl``).
      - ``tests/flow/routed_slew.sh``, sign-off ``electrical``
-     - no net over 2.257 ns in any ECO round of ``signoff-clean-7`` and
+     - no net over 2.257 ns in any ECO round of ``signoff-clean-8`` and
        ``tests/flow/routed_slew.sh`` passes on its last routed database;
-       ``electrical`` passes in ``chan-signoff-10``. On ``signoff-clean-5``'s
+       ``electrical`` passes in ``chan-signoff-12``. On ``signoff-clean-5``'s
        last routed database the test fails on ``u_mixer/_00043_`` at
        2.803 ns
    * - F20
@@ -550,18 +548,18 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-chan-physical`` (clock tree), sign-off ``clocks``
      - pass: 1.568 to 1.790 ns, skew 0.222 ns at the slow corner and
        0.104 ns at the fast one (``make check-chan-physical`` on
-       ``signoff-clean-7``), and ``clock_skew_ns`` 0.211 ns with the latches
-       (``chan-signoff-10``). The round resized 10 buffers
+       ``signoff-clean-8``), and ``clock_skew_ns`` 0.211 ns with the latches
+       (``chan-signoff-12``). The round resized 10 buffers
    * - P1
      - The north strip goes back to 18.90 um, the width at which a trial
        global route of the first floorplan overflowed, with the same 29 nets.
      - high
      - The strip stays at 18.90 um, proved by global route of the chosen
        outline before detailed routing.
-     - global route of ``signoff-clean-7``
+     - global route of ``signoff-clean-8``
      - no overflow in the north strip. The top's global route left 8 gcells
        overflowing by one along the west pins, and its repair stage's last
-       route none (``runs/signoff-clean-7.rst``)
+       route none (``runs/signoff-clean-8.rst``)
    * - P2
      - The beam stream's output budget counts 4.455 ns from the clock pin and
        leaves out the tree's insertion and OCV.
@@ -569,9 +567,9 @@ the same run on ``signoff/ptc_chan.toml``.
      - No change. Port budgets count from the mean clock arrival at the
        registers, as sign-off defines them, and the port registers are
        timed with propagated clocks and 5% OCV.
-     - sign-off ``slack`` output setup, ``top-signoff-9``
+     - sign-off ``slack`` output setup, ``top-signoff-11``
      - pass: sign-off ``slack`` at every corner in both modes, beam outputs
-       included (``top-signoff-9``)
+       included (``top-signoff-11``)
    * - P3
      - The trunk reaches the four partitions with 0.4 to 1.75 ns of latency
        and ``aclk`` has no target, so aclk-to-clk paths fail hold and the
@@ -584,7 +582,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - ``make check-top-physical`` (clock tree, slow)
      - pass in ``signoff-clean-3``: the group means within 0.081 ns at the
        slow corner on sign-off's parasitics (``make check-top-physical``).
-       In ``signoff-clean-7`` they lie within 0.104 ns (``u_chan1`` 3.909,
+       In ``signoff-clean-8`` they lie within 0.104 ns (``u_chan1`` 3.909,
        ``aclk`` 3.891, ``clk`` 3.886, ``u_chan0`` 3.850, ``u_chan2`` 3.839,
        ``u_chan3`` 3.805 ns; ``make check-top-physical``).
    * - P4
@@ -598,7 +596,7 @@ the same run on ``signoff/ptc_chan.toml``.
        ``tests/flow/supply_taps_fail.sh``), sign-off ``lvs`` and ``ir``,
        ``make check-top-physical`` (taps)
      - the stage's tap check passes. Sign-off ``ir`` and ``lvs`` pass
-       (``top-signoff-9``). In its IR solution the taps carry 30.0 to
+       (``top-signoff-11``). In its IR solution the taps carry 30.0 to
        30.6 mA (VDD) and 14.3 to 46.3 mA (VSS) and add up to the rail's
        150.92 mA (``make check-top-taps``).
    * - P5
@@ -607,16 +605,16 @@ the same run on ``signoff/ptc_chan.toml``.
      - low
      - None. pdngen joins each line to its own net's straps, and the grid
        check passes.
-     - sign-off ``grid``, ``top-signoff-9``
-     - pass (``top-signoff-9``)
+     - sign-off ``grid``, ``top-signoff-11``
+     - pass (``top-signoff-11``)
    * - P6
      - The IR shares of 1.0% a level at 1.25 x add up to 2.0%, not under it.
      - low
      - The sum is measured, not only budgeted.
      - sign-off ``ir`` at both levels
      - pass: partition 0.40% (VDD) and 0.36% (VSS), top 0.65% and 0.78%,
-       sums at 1.25 x 1.32% and 1.43% against 2.0% (``chan-signoff-10``,
-       ``top-signoff-9``)
+       sums at 1.25 x 1.32% and 1.43% against 2.0% (``chan-signoff-12``,
+       ``top-signoff-11``)
    * - P7
      - The plan's top utilisation counts the die's margin rows as core.
      - medium
@@ -624,7 +622,7 @@ the same run on ``signoff/ptc_chan.toml``.
        locked definition does, and fails a die outside the locked
        die-area window.
      - ``make check-top-physical`` (utilisation)
-     - pass in ``signoff-clean-7``: 54.01% by the locked definition against
+     - pass in ``signoff-clean-8``: 54.01% by the locked definition against
        54%, and the die (8,910,246 um2) inside the window of 8,745,000 to
        9,076,000 um2 (``make check-top-physical``).
    * - P8
@@ -634,7 +632,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - The spare check measures every core point of the top, channels and
        strips included, with the partitions' groups.
      - ``make check-top-physical`` (spare coverage)
-     - pass in ``signoff-clean-7``: 131 groups, each with both gates and
+     - pass in ``signoff-clean-8``: 131 groups, each with both gates and
        scan flops, and no core point over 150 um from one (``make
        check-top-physical``).
    * - P9
@@ -659,7 +657,7 @@ the same run on ``signoff/ptc_chan.toml``.
      - No RTL change: the dump registers hold the period's sums until the
        next dump. The specification now says so.
      - ``ptc_chan_tb`` ``test=pilots``
-     - pass in ``chan-signoff-10``
+     - pass in ``chan-signoff-12``
    * - P11
      - The outcome of ``ctl_run`` falling during an averager update is not
        specified.
@@ -667,4 +665,4 @@ the same run on ``signoff/ptc_chan.toml``.
      - The specification states that an update that has started completes
        and its message leaves.
      - ``ptc_chan_tb`` ``test=restart``
-     - pass in ``chan-signoff-10``
+     - pass in ``chan-signoff-12``

@@ -11,16 +11,13 @@ are given in the interface specification and the behaviour behind them in
 the specification.
 
 Every figure in these notes comes from the databases of the build
-``signoff-clean-7`` (``make signoff`` of RTL ``e83864f`` with the flow of
-``c2443a4``), its sign-off runs ``chan-signoff-10`` (partition) and
-``top-signoff-9`` (top) and the project's checks on its final databases,
-unless a run or build is named beside it. ``chan-signoff-10`` judges
-``ptc_chan`` on its final database and GDS, and ``top-signoff-9`` judges
-``ptc_top`` with the four partitions as black boxes, which it accepts only
-on a passing run of the partition's own. Both fail on ``record`` alone, and
-the top's also on ``levels``, since the new outlines moved the recorded core
-and die areas; the same runs with ``--record`` on the same databases
-(``chan-signoff-11``, ``top-signoff-10``) renew the record.
+``signoff-clean-8`` (``make signoff`` of RTL ``e83864f`` at ``3592ce9``),
+its sign-off runs ``chan-signoff-12`` (partition) and ``top-signoff-11``
+(top) and the project's checks on its final databases, unless a run or
+build is named beside it. ``chan-signoff-12`` judges ``ptc_chan`` on its
+final database and GDS, and ``top-signoff-11`` judges ``ptc_top`` with the
+four partitions as black boxes, which it accepts only on a passing run of
+the partition's own. Both say SIGNOFF PASS.
 
 Outline and pins
 ----------------
@@ -271,7 +268,7 @@ At the workload (``test=workload``, typical corner, 1.2 V) the block draws
 150.92 mA a rail, the four partitions at their own run's power
 included. Each tap's current below is the sum over the grid's resistors
 that leave the tap's shape in sign-off's static IR solution of
-``top-signoff-9`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
+``top-signoff-11`` (``ir/VDD.current.csv``, ``ir/VSS.current.csv``), and the
 five taps of a rail add up to its current (``make check-top-taps``). Taps
 are numbered from the west, as in the table above.
 
@@ -343,7 +340,7 @@ The worst paths between the clocks show what a phase error would take. The
 project's clock check times them on sign-off's layout and parasitics with
 the functional constraints and propagated clocks, and prints the worst path
 from each clock to the other. The figures below come from that check on the
-final database with the parasitics of ``top-signoff-9``:
+final database with the parasitics of ``top-signoff-11``:
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +365,7 @@ The shift constraints run both clocks at 25 MHz (40 ns) with rising edges
 aligned, so the chip's ``aclk`` must follow the shift clock during shift.
 
 Insertion delay from the pin to the port registers' mean (sign-off's clock
-arrival, ``top-signoff-9``):
+arrival, ``top-signoff-11``):
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +384,7 @@ arrival, ``top-signoff-9``):
      - 1.561 ns
 
 The port registers of both clocks lie within 0.102 ns of their mean
-at the slow corner (sign-off's ``clocks``, ``top-signoff-9``).
+at the slow corner (sign-off's ``clocks``, ``top-signoff-11``).
 
 Port budgets
 ~~~~~~~~~~~~

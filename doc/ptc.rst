@@ -1107,10 +1107,10 @@ partition to its targets on sign-off's parasitics: skew at most 0.25 ns at
 the slow and fast corners in both modes, and the latest register at most
 1.8 ns at the slow corner.
 
-In ``signoff-clean-7`` the clock balance round resized 10 buffers in 13
+In ``signoff-clean-8`` the clock balance round resized 10 buffers in 13
 steps (two of them twice), from ``clkbuf_level5_4`` (``sg13g2_buf_16`` to
 ``sg13g2_buf_8``, over 1,529 registers) down to single leaves, and routed
-15 nets again. On sign-off's parasitics (``chan-signoff-10``) the project's
+15 nets again. On sign-off's parasitics (``chan-signoff-12``) the project's
 clock check reads, over the 4,390 flop and SRAM clock pins:
 
 .. list-table::

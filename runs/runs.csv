@@ -4,7 +4,7 @@ chan-place-2,ptc_chan,6d9d7bc,3_4_report (placed),-0.307,-1.230,-0.291 (ideal cl
 top-place-1,ptc_top,5f9e36d,3_4_report (placed),+0.513,0,,,,,stand-in correction unit; estimated partition views
 chan-place-3,ptc_chan,dac4e43,3_4_report (placed),+0.039,0.000,-0.216 (ideal clock),0 (trial global route; -0.433 ns there),,917766,LO_W 12; 12 scan chains stitched; 1376.16 x 1239.84 um
 top-place-2,ptc_top,dac4e43,3_4_report (placed),+0.278,0.000,,1 (trial global route; Metal5),,353950 (own cells at synthesis),real ptc_corr; partition views from chan-place-3; die 6427.68 x 1277.64 um; scan not stitched
-top-place-3,ptc_top,dac4e43,3_4_report (placed),+0.246,0.000,,273 (trial global route; north strip),,353950 (own cells at synthesis),scan stitched: 14 chains, longest 1642 flops; flush PASS
+top-place-3,ptc_top,dac4e43,3_4_report (placed),+0.246,0.000,,273 (trial global route; north strip),,353950 (own cells at synthesis),scan stitched: 14 chains (longest 1642 flops); flush PASS
 chan-route-1,ptc_chan,dac4e43,5_2_detail_route (routed; extracted),+0.110,0.000,-0.091 (slow; u_fir_hist A_DIN),0,0 (router),1012561,clock tree 1741 buf_16; skew 0.51 ns slow; 10 antenna nets over the limit after routing
 chan-route-2,ptc_chan,dac4e43,5_2_detail_route (routed; extracted),+0.157,0.000,+0.021 (fast),0,0 (router),1017462,antenna round after routing: 0 nets; SRAM hold margin in repair; skew 0.508 ns slow; 2 antenna nets over fanout 8 (diodes)
 chan-route-3,ptc_chan,dac4e43,5_2_detail_route (routed; extracted),-0.423 (sign-off),-5.967,+0.016 (fast; sign-off),0,0 (router; sign-off routing PASS),1017462,spares 90 groups; repair at sign-off's corner RC with 0.3 ns margin; signoff --only slack: 41 setup misses at clock-gate enables; one clock pin 150.65 ps at typ
@@ -68,3 +68,5 @@ signoff-clean-7,ptc_chan,e83864f,final (make signoff from an empty build folder 
 signoff-clean-7,ptc_top,e83864f,final (same make signoff; top flow from the tree stage in the sixth invocation at c2443a4; top-signoff-9),+0.215 (sign-off),0.000,+0.074,8 at global route along the west pins (0 after the repair stage),0 (drc),542551 (cell area),6734.88 x 1323.00 um (8910246 um2 in the window); SIGNOFF FAIL on levels and record alone; merged DRC no marker in 608 rules; flat timing setup +0.025 ns; IR 0.65/0.78%
 signoff-clean-7-record,ptc_chan,e83864f,final (chan-signoff-11: signoff run --record on signoff-clean-7's databases),+0.150 (sign-off),0.000,+0.086,,0 (drc),738922 (cell area),SIGNOFF PASS 29 checks; record written
 signoff-clean-7-record,ptc_top,e83864f,final (top-signoff-10: signoff run --record on signoff-clean-7's databases with the partition's passing run),+0.215 (sign-off),0.000,+0.074,,0 (drc),542551 (cell area),SIGNOFF PASS 30 checks; record written; make handoff wrote and read back every view
+signoff-clean-8,ptc_chan,e83864f,final (make signoff from an empty build folder at 3592ce9; one invocation; chan-signoff-12),+0.150 (sign-off),0.000,+0.086,0,0 (drc),738922 (cell area),1430.40 x 1285.20 um (1838350 um2 in the window); SIGNOFF PASS 30 checks with record; databases equal to signoff-clean-7's byte for byte; clock tree 1.568-1.790 ns and 0.222 ns at slow; clock_skew_ns 0.211 ns
+signoff-clean-8,ptc_top,e83864f,final (same make signoff; top-signoff-11),+0.215 (sign-off),0.000,+0.074,8 at global route along the west pins (0 after the repair stage),0 (drc),542551 (cell area),6734.88 x 1323.00 um (8910246 um2 in the window); SIGNOFF PASS 31 checks with levels and record; make signoff PASS in 3 h 50 min with the merged DRC (no marker in 608 rules); flat timing setup +0.025 ns; IR 0.65/0.78%; make handoff wrote and read back every view

@@ -9,7 +9,7 @@ label = sys.argv[2]
 out = Path(sys.argv[3])
 out.mkdir(parents=True, exist_ok=True)
 
-RUNS = {"ptc_chan": "chan-signoff-10", "ptc_top": "top-signoff-9"}
+RUNS = {"ptc_chan": "chan-signoff-12", "ptc_top": "top-signoff-11"}
 CHECKS = {
     "ptc_chan": ["utilisation", "spare_coverage", "decap_gaps", "floorplan_widths",
                  "clock_tree_slow_func", "clock_tree_slow_shift", "clock_tree_fast_func",

@@ -12,7 +12,7 @@ stream. The specification is `doc/ptc.rst`, the ports and registers are in
 `doc/interface.rst`, the design review with its results is
 `doc/design_review.rst`, and the integration notes are `doc/integration.rst`.
 
-![The top as built in signoff-clean-7: the region with the two logs west, the four partitions, the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
+![The top as built in signoff-clean-8: the region with the two logs west, the four partitions, the supply bus and stubs at the north edge](doc/img/ptc_top_final.png)
 
 The RTL is at `e83864f`: a restart request that meets the restart's own
 edge merges into it, and `CORR_LAT_MAX` is cleared at the restart sample and
@@ -21,51 +21,57 @@ F12 and F13). The fill of both levels keeps the kit's filler spaces across
 the partition outlines (F14, F15), and `make signoff` runs the kit's DRC on
 the merged top GDS (F16).
 
-The layout of this RTL is build `signoff-clean-7` (`runs/signoff-clean-7.rst`),
-`make signoff` from an empty build folder at `d3912d0`, run again after five
-stops from the stage that changed, the last time at `c2443a4`. Against the
-layout before it (`signoff-clean-5`), the SRAMs keep NW.b1 to the rows beside
-them (F17, F18), the ECO rounds repair routed slew (F19), the clock balance
-round lowers the tree's tails and counts the lockup latches (F20), and both
-outlines lie in the middle of their die-area windows. Its `make signoff` fails on sign-off's `record` at both levels, and at the top also on `levels`, which reads the partition's failing run: the new outlines moved the recorded core and die areas by 7.6% (partition) and 7.0% (top) against the 2% allowed. Every other check of both sign-off runs and every project script passes. On the same databases, with the record renewed, `chan-signoff-11` and `top-signoff-10` say SIGNOFF PASS (29 and 30 checks). A fresh `make signoff` at the renewed record has not been run.
+The layout of this RTL is build `signoff-clean-8` (`runs/signoff-clean-8.rst`):
+one `make signoff` from an empty build folder at `3592ce9`, which passed.
+Both sign-off runs inside it, `chan-signoff-12` and `top-signoff-11`, say
+SIGNOFF PASS (30 and 31 checks, `record` and the top's `levels` among them),
+and every project script passed, the kit's DRC of the merged top GDS among
+them. Against the layout before it (`signoff-clean-5`), the SRAMs keep NW.b1
+to the rows beside them (F17, F18), the ECO rounds repair routed slew (F19),
+the clock balance round lowers the tree's tails and counts the lockup
+latches (F20), and both outlines lie in the middle of their die-area
+windows. `make handoff` wrote and read back every view of both levels from
+this build.
 
 ## Targets and results
 
-Figures are from `signoff-clean-7` (RTL `e83864f`, flow `c2443a4`). Its
-`make signoff` runs `chan-signoff-10` (`signoff run signoff/ptc_chan.toml
--j 6`) and `top-signoff-9` (`signoff run signoff/ptc_top.toml -j 12`), and
-the project's checks on the same databases. On the same databases, `chan-signoff-11` and `top-signoff-10` are the same runs with `--record --out build/signoff-record/LEVEL` (the top's with `-D partition_run=build/signoff-record/ptc_chan`), which renewed the record. `runs/runs.csv` lists
-the flow runs, `runs/signoff.csv` holds the recorded sign-off figures, and
+Figures are from `signoff-clean-8` (RTL `e83864f`, flow `3592ce9`). Its
+`make signoff` runs `chan-signoff-12` (`signoff run signoff/ptc_chan.toml
+-j 6`) and `top-signoff-11` (`signoff run signoff/ptc_top.toml -j 12`), and
+the project's checks on the same databases. `runs/runs.csv` lists the flow
+runs, `runs/signoff.csv` holds the recorded sign-off figures (written by
+`chan-signoff-11` and `top-signoff-10` on the databases of
+`signoff-clean-7`, which this build's equal byte for byte), and
 `doc/reports/` holds report excerpts of this build.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-10`, `top-signoff-9` (bench) |
-| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload`; `CORR_LAT_MAX` 0 to 190 in every channel after a restart past update 128 | `top-signoff-9` (bench) |
-| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `chan-signoff-10`, `top-signoff-9` |
-| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-10`, `top-signoff-9` |
-| size | ceiling 1.5 x the planned cells | 40,006 logic cells a partition; 20,747 logic cells at the top | `chan-signoff-10`, `top-signoff-9` (size) |
-| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.150 ns, hold +0.086 ns; `ptc_top` setup +0.215 ns, hold +0.074 ns | `chan-signoff-10`, `top-signoff-9` |
+| throughput | 1.0 sample a channel a cycle | 1.0 at both levels | `chan-signoff-12`, `top-signoff-11` (bench) |
+| pilot dump to correction in use | at most 190 cycles | 148 cycles at `test=workload`; `CORR_LAT_MAX` 0 to 190 in every channel after a restart past update 128 | `top-signoff-11` (bench) |
+| coverage | 90% lines and branches | `ptc_chan` 100% / 100%, `ptc_top` 100% / 99.0% | `chan-signoff-12`, `top-signoff-11` |
+| mutants | 85% of 30, 70% of 20 in control | `ptc_chan` 96.7%, 100%; `ptc_top` 96.7%, 95% (survivors unreachable within the specification, review rows M1 to M3) | `chan-signoff-12`, `top-signoff-11` |
+| size | ceiling 1.5 x the planned cells | 40,006 logic cells a partition; 20,747 logic cells at the top | `chan-signoff-12`, `top-signoff-11` (size) |
+| timing, 8.505 ns | setup and hold >= 0 in both modes at every corner | `ptc_chan` setup +0.150 ns, hold +0.086 ns; `ptc_top` setup +0.215 ns, hold +0.074 ns | `chan-signoff-12`, `top-signoff-11` |
 | flat timing | both levels' netlists and parasitics | pass in both modes at both corners: functional setup +0.025 ns at the slow corner, on a path across a partition edge, and hold +0.074 ns at the fast corner | `make flat-sta` |
-| slew, capacitance, fanout | within the Liberty limits | both levels pass; no net over 90% of the slew limit after the partition's ECO rounds | `chan-signoff-10`, `top-signoff-9` (electrical) |
-| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow | over the 4,390 flop and SRAM clock pins 1.568 to 1.790 ns, skew 0.222 ns (slow), 0.104 ns (fast); sign-off's `clock_skew_ns`, which counts the lockup latches too, 0.211 ns | `make check-chan-physical` (clock tree), `chan-signoff-10` |
-| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | `ptc_chan` port skew 0.107 ns, clock slew 130.6 ps; `ptc_top` port skew 0.102 ns, clock slew 61.8 ps; `clocks` passes at both levels | `chan-signoff-10`, `top-signoff-9` |
+| slew, capacitance, fanout | within the Liberty limits | both levels pass; no net over 90% of the slew limit after the partition's ECO rounds | `chan-signoff-12`, `top-signoff-11` (electrical) |
+| partition clock tree | insertion <= 1.8 ns, skew <= 0.25 ns at slow | over the 4,390 flop and SRAM clock pins 1.568 to 1.790 ns, skew 0.222 ns (slow), 0.104 ns (fast); sign-off's `clock_skew_ns`, which counts the lockup latches too, 0.211 ns | `make check-chan-physical` (clock tree), `chan-signoff-12` |
+| clock arrival windows | port registers within 500 ps of the mean; clock-pin slew <= 150 ps (typ) | `ptc_chan` port skew 0.107 ns, clock slew 130.6 ps; `ptc_top` port skew 0.102 ns, clock slew 61.8 ps; `clocks` passes at both levels | `chan-signoff-12`, `top-signoff-11` |
 | top clock groups | group means within 0.15 ns at slow | within 0.104 ns (`u_chan1` 3.909 to `u_chan3` 3.805 ns); `clk` skew 0.234 ns at slow, 0.084 ns at fast | `make check-top-physical` (clock tree) |
-| power at the workload | reported | `ptc_chan` 35.74 mW, of which the clock network 6.47 mW; `ptc_top` 181.13 mW with the four partitions, of which its own clock network 17.61 mW | `chan-signoff-10`, `top-signoff-9` |
-| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.40% (VDD), 0.36% (VSS); `ptc_top` 0.65% (VDD), 0.78% (VSS); sums at 1.25 x 1.32% (VDD) and 1.43% (VSS) | `chan-signoff-10`, `top-signoff-9` |
-| supply taps | current of each tap at the workload | 30.0 to 30.6 mA (VDD) and 14.3 to 46.3 mA (VSS) of 150.92 mA a rail, adding up to the rail current (`flow/checks/tap_currents.py` on `top-signoff-9`'s drop analysis) | `make check-top-physical` (taps) |
-| partition outline | die-area goal 1,804,000 to 1,873,000 um2 | 1,430.40 x 1,285.20 um, 1,838,350 um2 | `chan-signoff-10` (goals) |
-| top outline | die-area goal 8,745,000 to 9,076,000 um2, channels <= 20 um, 5:1 | 6,734.88 x 1,323.00 um, 8,910,246 um2; channels 19.68 um, aspect 5.09 | `top-signoff-9` (goals), the top's floorplan stage |
+| power at the workload | reported | `ptc_chan` 35.74 mW, of which the clock network 6.47 mW; `ptc_top` 181.13 mW with the four partitions, of which its own clock network 17.61 mW | `chan-signoff-12`, `top-signoff-11` |
+| IR drop | 0.8% a level at the workload, 2.0% in sum at 1.25 x | `ptc_chan` 0.40% (VDD), 0.36% (VSS); `ptc_top` 0.65% (VDD), 0.78% (VSS); sums at 1.25 x 1.32% (VDD) and 1.43% (VSS) | `chan-signoff-12`, `top-signoff-11` |
+| supply taps | current of each tap at the workload | 30.0 to 30.6 mA (VDD) and 14.3 to 46.3 mA (VSS) of 150.92 mA a rail, adding up to the rail current (`flow/checks/tap_currents.py` on `top-signoff-11`'s drop analysis) | `make check-top-physical` (taps) |
+| partition outline | die-area goal 1,804,000 to 1,873,000 um2 | 1,430.40 x 1,285.20 um, 1,838,350 um2 | `chan-signoff-12` (goals) |
+| top outline | die-area goal 8,745,000 to 9,076,000 um2, channels <= 20 um, 5:1 | 6,734.88 x 1,323.00 um, 8,910,246 um2; channels 19.68 um, aspect 5.09 | `top-signoff-11` (goals), the top's floorplan stage |
 | utilisation | 52% (partition), 54% (top) | 52.35% by the locked definition (partition); 54.01% (top) | `make check-chan-physical`, `make check-top-physical` |
-| congestion | no overflow | the partition 0 at global route; the top 8 gcells along its west pins at global route, 0 after its repair stage | `signoff-clean-7` (`runs/signoff-clean-7.rst`) |
-| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels; the kit's deck as shipped: nothing marked on either level's GDS (0 polygons) | `chan-signoff-10`, `top-signoff-9`, `make check-*-antenna` |
-| DRC of each level | clean | `ptc_chan` clean (no NW.b1 marker); `ptc_top` clean | `chan-signoff-10`, `top-signoff-9` (drc) |
+| congestion | no overflow | the partition 0 at global route; the top 8 gcells along its west pins at global route, 0 after its repair stage | `signoff-clean-8` (`runs/signoff-clean-8.rst`) |
+| antenna | zero violations, the kit's deck clean | sign-off `antenna` passes at both levels; the kit's deck as shipped: nothing marked on either level's GDS (0 polygons) | `chan-signoff-12`, `top-signoff-11`, `make check-*-antenna` |
+| DRC of each level | clean | `ptc_chan` clean (no NW.b1 marker); `ptc_top` clean | `chan-signoff-12`, `top-signoff-11` (drc) |
 | DRC across the levels | clean | the kit's main deck and the maximal deck's filler spacing rules on the merged top GDS: no marker in 608 rules (the kit SRAMs' own 4,608 off-grid Metal1 pin markers listed apart) | `make check-top-drc-merged` |
-| LVS | clean | `ptc_chan` clean; `ptc_top` clean | `chan-signoff-10`, `top-signoff-9` (lvs) |
+| LVS | clean | `ptc_chan` clean; `ptc_top` clean | `chan-signoff-12`, `top-signoff-11` (lvs) |
 | TM2.bR | 5 um between wide TopMetal2 lines | pass on both levels' GDS; the top's grid stage finds no pair closer than 5 um | `make check-*-tm2`, `flow/ptc_top/2_3_pdn.tcl` |
 | four-state reset | no control output unknown after reset | `ptc_chan` 14 and `ptc_top` 31 control outputs known after reset | `make check-*-xprop` |
 | scan | at most 2,000 flops a chain | `ptc_chan` 12 chains; `ptc_top` 14 chains; flush passes on both levels' final netlists | `tests/scan/flush.sh` |
-| sign-off | SIGNOFF PASS at both levels | inside `make signoff`: FAIL on `record` at both levels and `levels` at the top, every other check passing; on the same databases with `--record`: SIGNOFF PASS at both levels | `chan-signoff-10`, `top-signoff-9`; `chan-signoff-11`, `top-signoff-10` (`--record`) |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels inside `make signoff`, `record` included | `chan-signoff-12`, `top-signoff-11` |
 
 ## Status
 
@@ -97,7 +103,8 @@ Closed:
   (0.62 um, one net). `tests/flow/sram_nwell_taps.sh` runs the kit's nwell
   table on a partition GDS as built and on a copy without the SRAMs'
   Contact: on `signoff-clean-5`'s partition 0 and 64 markers in the
-  partition's cell, sign-off's 64; on `signoff-clean-7`'s, 0 and 0. The
+  partition's cell, sign-off's 64; on `signoff-clean-7`'s (equal to
+  `signoff-clean-8`'s), 0 and 0. The
   floorplan keeps the stricter space, so both readings pass.
 - Routed slew: each ECO round buffers every net over the Liberty limit less
   10% on the routed parasitics (`tests/flow/routed_slew.sh` fails
@@ -110,7 +117,9 @@ Closed:
 - Fill across the outlines, and `make signoff` runs the kit's main deck and
   the maximal deck's filler spacing rules on the merged top GDS
   (`flow/checks/merged_drc.sh`).
-- `make handoff HANDOFF_SIGNOFF=build/signoff-record` writes and reads back every view of both levels from the databases of `signoff-clean-7`, following `chan-signoff-11` and `top-signoff-10`; it refuses a sign-off run that does not say PASS.
+- `make handoff` writes and reads back every view of both levels from the
+  databases of `signoff-clean-8`, following `chan-signoff-12` and
+  `top-signoff-11`; it refuses a sign-off run that does not say PASS.
 - The project's own checks, each seen to fail on a bad input: four-state
   reset check (`tests/xprop/xprop_fail.sh`), TM2.bR
   (`tests/flow/tm2_spacing_fail.sh`), the kit's antenna deck
@@ -131,7 +140,6 @@ Closed:
 
 Open, each with its reason:
 
-- A fresh `make signoff` at the renewed record (`runs/signoff.csv` of `chan-signoff-11` and `top-signoff-10`) has not been run, so `record` and the top's `levels` have passed only in the `--record` runs, where `record` is not compared. The flow repeats exactly at its pinned thread counts, as `signoff-clean-4` showed for its build, but that was not checked for this one.
 - The top's VSS drop reads 0.78% at the workload against 0.8% a level, up from 0.66% on the shorter die of `signoff-clean-5`. The sum at 1.25 x (1.43%) keeps its margin against 2.0%.
 - Flat timing meets setup by 0.025 ns at the slow corner on a path across a partition edge, where each level alone reads +0.150 ns (partition) and +0.215 ns (top).
 - The partition's latest clock pin is 1.790 ns against the bound of 1.8 ns; the balance round's window ends at 1.78 ns and it found no size to bring the late end lower.
