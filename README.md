@@ -120,6 +120,9 @@ Closed:
 - `make handoff` writes and reads back every view of both levels from the
   databases of `signoff-clean-8`, following `chan-signoff-12` and
   `top-signoff-11`; it refuses a sign-off run that does not say PASS.
+- Every ECO of this layout is a stage of the flow that `make signoff` runs
+  (the ECO rounds and the partition's clock balance round); no ECO script
+  or metal patch is kept outside the build.
 - The project's own checks, each seen to fail on a bad input: four-state
   reset check (`tests/xprop/xprop_fail.sh`), TM2.bR
   (`tests/flow/tm2_spacing_fail.sh`), the kit's antenna deck
@@ -140,7 +143,7 @@ Closed:
 
 Open, each with its reason:
 
-- The top's VSS drop reads 0.78% at the workload against 0.8% a level, up from 0.66% on the shorter die of `signoff-clean-5`. The sum at 1.25 x (1.43%) keeps its margin against 2.0%.
+- The top's VSS drop reads 0.78% at the workload against 0.8% a level. The sum at 1.25 x (1.43%) keeps its margin against 2.0%.
 - Flat timing meets setup by 0.025 ns at the slow corner on a path across a partition edge, where each level alone reads +0.150 ns (partition) and +0.215 ns (top).
 - The partition's latest clock pin is 1.790 ns against the bound of 1.8 ns; the balance round's window ends at 1.78 ns and it found no size to bring the late end lower.
 - The top's global route leaves 8 gcells along the west pins overflowing by one; its repair stage's last route has none, and detailed routing ended clean.
