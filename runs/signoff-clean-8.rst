@@ -40,10 +40,11 @@ The flow repeats exactly at its pinned thread counts: the partition's
 databases after placement, after the tree stage and at the end
 (``3_3_detail_place.odb``, ``4_1_cts.odb``, ``final.odb``) are byte for byte
 those of ``signoff-clean-7``, and so are the global route's guides. The
-routed SPEF files differ only in their ``*DATE`` line, and the GDS files
-only in their time stamps (equal sizes). The top's databases after the tree stage and at the end
-(``4_1_cts.odb``, ``final.odb``) are equal byte for byte as well, and so are
-the pictures of both levels drawn from the final databases. Every figure of
+routed SPEF files differ only in their ``*DATE`` line, and both levels'
+GDS files only in the time stamps of the library and of each cell (BGNLIB
+and BGNSTR records). The top's databases after the tree stage and at the
+end (``4_1_cts.odb``, ``final.odb``) are equal byte for byte as well, and
+so are the pictures of both levels drawn from the final databases. Every figure of
 both sign-off runs equals ``signoff-clean-7``'s except the RTL simulation
 time.
 
